@@ -200,7 +200,10 @@ The status bits are:
      - a result set has arrived since the register block's reset
 
 After ``ahb_hresetn``, ``STATUS`` reads ``COMPUTE_RESET`` as the compute domain
-stands, ``UNCOMMITTED`` as 1 and the other bits as 0.
+stands, ``UNCOMMITTED`` as 1 and the other bits as 0. ``COMMIT_PENDING`` reads
+0 while ``UNCOMMITTED`` is set, even when a commit written before the reset is
+still on its way. ``SET_VALID`` can rise a few cycles after the reset ends,
+when a set that was in flight arrives.
 
 The sequence number counts result sets from the compute domain's reset, the
 first being 1, and wraps at 2^16. A commit does not clear it.
@@ -268,6 +271,12 @@ Where requests meet
      - the compute domain runs on unchanged and ``fe_estimate`` is unaffected;
        a settings transfer in flight completes; result sets that become ready
        while the register block is in reset are not sent
-   * - Both resets asserted together
+   * - The two resets overlap in time
      - every register returns to its reset value and the committed settings to
        the defaults
+   * - ``ahb_hresetn`` falls before the ``hclk`` edge after a ``COMMIT`` data
+       phase
+     - the commit is dropped
+   * - ``rst_n`` falls within about one ``clk`` cycle of
+       ``fe_estimate_valid``
+     - that set is not sent to the register block

@@ -117,8 +117,11 @@ data-aided products, the largest shifts that keep every input inside the
 24-bit state. The state is zero after a restart.
 
 The loop is built as s + (x * 2^(F-k)) + ~(s >>> k) + (s mod 2^k == 0),
-which equals the form above for every k up to F. The equality is proved
-formally (``make prove``).
+which equals the form above for every k up to F. The next state always lies
+between s and x * 2^F, both inside 24 bits, so the saturation can never act and
+is not built. The equality with the saturating form, and the claim that the
+sum stays inside 24 bits, are proved formally for every k and both input
+widths (``make prove``).
 
 Truncation leaves a dead band. The state settles at or below the mean, in
 steps of 2^(k-F) input steps, so a mean from 0 up to 2^(k-F) reads as zero and
@@ -375,19 +378,30 @@ transfer lost, duplicated or taken from a changing bus. The rules are:
   domains are in reset.
 - The receiving side is reset with its own domain. A receiver that leaves reset
   with the request still high takes the transfer as a new one.
-- The compute domain asks for settings with a request line of its own, set by
-  its reset and cleared when settings arrive. The register block answers it
-  with an ordinary transfer of the committed settings.
-- The register block holds its results receiver while the compute domain is in
-  reset.
+- The compute domain asks for settings with a request line of its own, raised
+  when its reset ends and cleared when settings arrive. The register block
+  answers it with an ordinary transfer of the committed settings.
+- A receiver ignores the request for a short time after its own reset ends (11
+  ``clk`` cycles for settings, 2 ``hclk`` cycles for results), since the sender
+  sees that reset only through a synchronizer and may still show a request
+  that was answered before it. A request still high after that is a new
+  transfer.
+- The register block holds its results receiver while ``COMPUTE_RESET`` is
+  set, that is from the compute reset until settings arrive.
+- Each sender takes its held bus from registers that the other domain's reset
+  clears asynchronously, so it confirms a load one cycle later and drops it if
+  that reset arrived meanwhile. A commit is dropped when ``ahb_hresetn`` falls
+  before the ``hclk`` edge after the ``COMMIT`` data phase, and a result set
+  when ``rst_n`` falls within about one ``clk`` cycle of ``fe_estimate_valid``.
+  A torn bus is never offered.
 - A result set that is ready while the previous one is still in flight is not
   sent. The sequence number shows the gap. This happens only while the
   register block is in reset, since a transfer takes well under one segment.
 
-The committed settings survive a register-block reset, so a compute domain that
-is reset while the register block is also in reset receives the settings of the
-last commit. Only a reset of both domains at once returns them to the
-defaults.
+The committed settings survive a reset of either domain alone, so a compute
+domain reset on its own receives the settings of the last commit. Any overlap
+of the two resets clears both senders and returns the committed settings to
+the defaults.
 
 Test
 ----
@@ -452,7 +466,7 @@ Budgets
    * - Path
      - Budget at the slow corner
    * - average loop
-     - one carry-save row, a prefix adder and saturation in 6.93 ns
+     - one carry-save row and a prefix adder in 6.93 ns
        (7.14 ns less 0.21 ns of uncertainty)
    * - SRAM read to capture flip-flop
      - about 1.07 ns left after the 5.25 ns clock-to-output, derate, setup
