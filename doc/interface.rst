@@ -277,6 +277,6 @@ Where requests meet
    * - ``ahb_hresetn`` falls before the ``hclk`` edge after a ``COMMIT`` data
        phase
      - the commit is dropped
-   * - ``rst_n`` falls within about one ``clk`` cycle of
-       ``fe_estimate_valid``
-     - that set is not sent to the register block
+   * - ``rst_n`` falls in the ``clk`` cycle after ``fe_estimate_valid``
+     - that set is not sent to the register block, because its transfer has
+       not started; a reset one cycle or more later lets it arrive

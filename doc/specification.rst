@@ -392,7 +392,7 @@ transfer lost, duplicated or taken from a changing bus. The rules are:
   clears asynchronously, so it confirms a load one cycle later and drops it if
   that reset arrived meanwhile. A commit is dropped when ``ahb_hresetn`` falls
   before the ``hclk`` edge after the ``COMMIT`` data phase, and a result set
-  when ``rst_n`` falls within about one ``clk`` cycle of ``fe_estimate_valid``.
+  when ``rst_n`` falls in the ``clk`` cycle after ``fe_estimate_valid``.
   A torn bus is never offered.
 - A result set that is ready while the previous one is still in flight is not
   sent. The sequence number shows the gap. This happens only while the

@@ -1,0 +1,93 @@
+Integration notes
+=================
+
+Mendoza-ACE is delivered as one flat hard macro, ``mendoza_ace``, for the
+receiver chip's channelizer region. This note lists what the chip needs to
+place, connect, time and test it. The port list and the register map are in
+the interface description, and the function in the specification.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Built by
+     - Notes
+   * - GDS
+     - ``make finish``
+     - Metal1 to Metal5 for signals, TopMetal1 for the supply straps
+   * - LEF abstract
+     - ``make views``
+     - pins on Metal2 to Metal4 at the edges named below, obstruction on
+       Metal1 to TopMetal1 over the core
+   * - Liberty, slow and fast
+     - ``make views``
+     - each corner written in a session of its own, so that the fast view
+       carries the fast clock-to-output
+   * - netlist, SPEF, SDC
+     - ``make finish``
+     - the SDC per mode is ``sdc/func.sdc`` and ``sdc/shift.sdc``
+
+Placement and routing
+---------------------
+
+The SRAMs lie along the south edge of the macro. Chip routing may use
+TopMetal2 over the whole macro and nothing below it. The macro's supply pins
+are the vertical TopMetal1 straps (``VDD`` and ``VSS``), which the chip joins
+from TopMetal2.
+
+Pins are grouped by edge so that each interface faces its partner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``clk``, ``rst_n``, ``fe_sample``, ``fe_sample_valid``,
+       ``fe_estimate``, ``fe_estimate_valid``
+   * - north
+     - ``hclk``, ``ahb_*``
+   * - east
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+
+The pin order along each edge is written by ``make views`` into the pin-order
+file for the channelizer owner (``build/views/mendoza_ace.pins``).
+
+Clocks and timing
+-----------------
+
+``clk`` and ``hclk`` are asynchronous and need no balancing against each
+other. Each is buffered inside the macro from its pin. The link budgets
+assume that the channelizer launches ``fe_sample`` and captures
+``fe_estimate`` on the same ``clk`` with 4.64 ns of delay outside the macro in
+each direction, and that the bus fabric leaves 9 ns on every ``ahb_*`` signal.
+Port timing inside the macro counts from the mean clock arrival at its
+registers, so the chip's clock tree should deliver ``clk`` at the macro pin with
+the latency that the Liberty view states.
+
+Resets
+------
+
+``rst_n`` may be asserted and released at any time. ``ahb_hresetn`` must be
+released on an ``hclk`` edge, as AHB-Lite requires. Either reset can be
+asserted alone. A reset must follow every return from ``scan_mode`` to
+functional operation.
+
+Power
+-----
+
+The static IR-drop limit of 3% of 1.2 V is shared between the macro and the
+chip, because their drops add. The macro's own drop, measured from its
+TopMetal1 pins at the workload's power, is reported in runs/, and the chip's
+grid must keep its share to the remainder.
+
+Test
+----
+
+The macro holds 16 scan chains, ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to
+14 are clocked by ``clk`` and chain 15 by ``hclk``. Shift runs at 25 MHz with
+``scan_en`` and ``scan_mode`` high. The SRAMs are not in the chains. Their BIST
+ports are tied off inside the macro.
