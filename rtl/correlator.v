@@ -1,5 +1,5 @@
 module correlator #(
-    parameter LAGS = 3
+    parameter LAGS = 1
 ) (
     input  wire               clk,
     input  wire               rst_n,

@@ -1,5 +1,5 @@
 module register_block #(
-    parameter LAGS = 3
+    parameter LAGS = 1
 ) (
     input  wire                   hclk,
     input  wire                   ahb_hresetn,
