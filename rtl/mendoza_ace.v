@@ -42,9 +42,20 @@ module mendoza_ace #(
         .rst_sync_n(rst_clk_n)
     );
 
+    // the fabric reset enters the clk domain from an hclk register, because the port carries
+    // the 9 ns bus budget and could not meet the crossing bound on its own
+    wire hresetn_hclk_n;
+
+    reset_synchronizer u_reset_fabric (
+        .clk(hclk),
+        .rst_n(ahb_hresetn),
+        .scan_mode(scan_mode),
+        .rst_sync_n(hresetn_hclk_n)
+    );
+
     reset_synchronizer u_reset_fabric_compute (
         .clk(clk),
-        .rst_n(ahb_hresetn),
+        .rst_n(hresetn_hclk_n),
         .scan_mode(scan_mode),
         .rst_sync_n(hresetn_clk_n)
     );

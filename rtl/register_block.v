@@ -213,7 +213,7 @@ module register_block #(
         .clk(clk),
         .reset_n(result_reset_n),
         .compute_reset_n(rst_clk_n),
-        .fabric_reset_n(ahb_hresetn),
+        .fabric_reset_n(hresetn_clk_n),
         .scan_en(scan_en),
         .result_valid(result_valid),
         .result({result_window_full, result_profile, result_readout, result_estimate}),
