@@ -2,7 +2,7 @@ PYTHON ?= /usr/bin/python3
 LAGS ?= 1
 CONFIG := signoff/mendoza_ace.toml
 
-.PHONY: all cases check-cases prove four-state bench mutants coverage early ci signoff clean
+.PHONY: all check cases check-cases prove four-state bench early clean
 
 all: place
 
@@ -26,8 +26,8 @@ bench:
 early: place
 	signoff run $(CONFIG) --early build/place/mendoza_ace.odb
 
-ci:
-	bash .ci/run
+check:
+	bash tests/run_checks.sh
 
 clean:
 	rm -rf build/*

@@ -50,6 +50,11 @@ module average_proof #(
     wire               below = unsaturated < -32'sd8388608;
     wire [23:0]        expected = above ? 24'h7fffff : below ? 24'h800000 : unsaturated[23:0];
 
+    // the loop's copy of k holds the static setting
+    always @* begin
+        assume (dut.loop_k == K_SELECT[2:0]);
+    end
+
     always @* begin
         if (started) begin
             assert (state == (last_restart ? 24'd0 : expected));

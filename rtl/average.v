@@ -28,6 +28,19 @@ module average #(
         end
     end
 
+    // local copy of k, loaded at restart
+    // it is clocked by this loop's own gate, so synthesis keeps one copy per loop instead of merging
+    // them into one register whose select net would fan out to every loop on the die
+    wire      state_clk;
+    reg [2:0] loop_k;
+
+    always @(posedge state_clk or negedge rst_n) begin
+        if (!rst_n)
+            loop_k <= 3'd0;
+        else if (restart)
+            loop_k <= k_select;
+    end
+
     // shifted terms for each k
     wire [23:0]     x_wide = {{(24 - WIDTH){x[WIDTH-1]}}, x};
     wire [24*8-1:0] scaled_by_k;
@@ -43,9 +56,9 @@ module average #(
         end
     endgenerate
 
-    wire [23:0] scaled = scaled_by_k[24*k_select +: 24];
-    wire [23:0] decay = decay_by_k[24*k_select +: 24];
-    wire        exact = exact_by_k[k_select];
+    wire [23:0] scaled = scaled_by_k[24*loop_k +: 24];
+    wire [23:0] decay = decay_by_k[24*loop_k +: 24];
+    wire        exact = exact_by_k[loop_k];
 
     // carry-save row: state + scaled + ~decay
     wire [23:0] save_sum = state ^ scaled ^ ~decay;
@@ -88,7 +101,6 @@ module average #(
 
     // state register
     wire state_enable = update | restart;
-    wire state_clk;
 
     clock_gate u_clock_gate (
         .clk(clk),

@@ -84,16 +84,6 @@ module correlator #(
     wire [LAGS*24-1:0] state_imag;
     wire [LAGS*16-1:0] magnitude;
 
-    // local copy of k, so the setting reaches every loop from one short net
-    reg [2:0] loop_k;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            loop_k <= 3'd0;
-        else
-            loop_k <= k_select;
-    end
-
     // lag j at offset j - PROMPT takes the antenna LAGS-1-j samples back
     genvar j;
     generate
@@ -111,7 +101,7 @@ module correlator #(
                 .rst_n(rst_n),
                 .scan_en(scan_en),
                 .restart(restart),
-                .k_select(loop_k),
+                .k_select(k_select),
                 .sample(product_real),
                 .sample_valid(copy_valid),
                 .state(state_real[24*j +: 24])
@@ -125,7 +115,7 @@ module correlator #(
                 .rst_n(rst_n),
                 .scan_en(scan_en),
                 .restart(restart),
-                .k_select(loop_k),
+                .k_select(k_select),
                 .sample(product_imag),
                 .sample_valid(copy_valid),
                 .state(state_imag[24*j +: 24])

@@ -139,16 +139,6 @@ module data_aided #(
     genvar a;
     generate
         for (a = 0; a < 5; a = a + 1) begin : antenna
-            // local copy of k, so the setting reaches both loops from one short net
-            reg [2:0] loop_k;
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    loop_k <= 3'd0;
-                else
-                    loop_k <= k_select;
-            end
-
             wire signed [9:0] sample_i = {{2{decided_samples[16*a+15]}}, decided_samples[16*a+8 +: 8]};
             wire signed [9:0] sample_q = {{2{decided_samples[16*a+7]}}, decided_samples[16*a +: 8]};
             wire signed [9:0] term_ii = decision_i ? sample_i : -sample_i;
@@ -166,7 +156,7 @@ module data_aided #(
                 .rst_n(rst_n),
                 .scan_en(scan_en),
                 .restart(restart),
-                .k_select(loop_k),
+                .k_select(k_select),
                 .sample(product_real),
                 .sample_valid(decided_valid),
                 .state(state_real[24*a +: 24])
@@ -180,7 +170,7 @@ module data_aided #(
                 .rst_n(rst_n),
                 .scan_en(scan_en),
                 .restart(restart),
-                .k_select(loop_k),
+                .k_select(k_select),
                 .sample(product_imag),
                 .sample_valid(decided_valid),
                 .state(state_imag[24*a +: 24])

@@ -80,7 +80,7 @@ module window (
 
     clock_gate u_memory_gate (
         .clk(clk),
-        .enable(memory_enable | capture_pending),
+        .enable(memory_enable | capture_pending | updating),
         .test_enable(scan_en),
         .gated_clk(memory_clk)
     );
@@ -94,11 +94,14 @@ module window (
         .read_data(memory_read_data)
     );
 
+    // the captured word shifts out one field per update cycle, so the subtraction needs no field select
     always @(posedge memory_clk or negedge rst_n) begin
         if (!rst_n)
             read_word <= 64'd0;
-        else
+        else if (capture_pending)
             read_word <= memory_read_data;
+        else if (updating)
+            read_word <= {read_word[47:0], 16'd0};
     end
 
     // pointer and fill state, updated in the write cycle
@@ -136,12 +139,7 @@ module window (
     wire        sum_clk;
 
     always @(*) begin
-        case (field)
-            2'd0:    removed = subtract ? read_word[63:48] : 16'd0;
-            2'd1:    removed = subtract ? read_word[47:32] : 16'd0;
-            2'd2:    removed = subtract ? read_word[31:16] : 16'd0;
-            default: removed = subtract ? read_word[15:0] : 16'd0;
-        endcase
+        removed = subtract ? read_word[63:48] : 16'd0;
     end
 
     always @(posedge clk or negedge rst_n) begin
