@@ -30,7 +30,7 @@ Findings
        carries D_b times the conjugate of D_0, whose phase is free of the
        frame. Products use unrotated samples.
      - Bench cases ``bpsk_180``, ``qpsk_90`` and ``bpsk_ref40`` in the run
-       ``test=phases``.
+       ``test=phase``.
    * - R2
      - With x << 14 and truncation, k = 14 read a mean of 0.5 input steps as 0.
      - serious
@@ -38,13 +38,13 @@ Findings
        remaining dead band of 2^(k-F) steps is stated for every k in the
        specification (Averages).
      - Bench case ``k14_small``, bit-exact against the model, in the run
-       ``test=extremes``.
+       ``test=range``.
    * - R3
      - A QPSK sample of (-128, -128) against its decision (-1, -1) gives +256,
        which wraps in 9 bits.
      - serious
      - Data-aided products are 10 bits wide with F = 14.
-     - Bench case ``fullscale`` in the run ``test=extremes``.
+     - Bench case ``fullscale`` in the run ``test=range``.
    * - R4
      - With a reset synchronizer on the fabric reset, a write in the first two
        cycles after release completed OKAY and was lost.
@@ -123,7 +123,7 @@ Findings
      - serious
      - Decisions are quadrant-valued in both modes, so the product with the
        conjugate of D_0 removes the frame at every carrier phase.
-     - Bench case ``bpsk_ref90`` in the run ``test=phases``.
+     - Bench case ``bpsk_ref90`` in the run ``test=phase``.
 
 Minor findings
 --------------
@@ -168,7 +168,7 @@ Minor findings
      - Not tested: it is an operating rule.
    * - The sign of the estimate was not stated at the port.
      - arg(a_b times the conjugate of a_0), applied as exp(-j 2 pi e / 65536).
-     - The phase cases of ``test=phases``.
+     - The phase cases of ``test=phase``.
    * - At LAGS = 2 the readout crosses zero at half a sample.
      - Stated in the specification.
      - Not tested at the chosen LAGS.
