@@ -277,7 +277,7 @@ module mendoza_ace_tb;
   logic [63:0] estimate_hold = '0;
   int sets_total = 0;
 
-  typedef enum int {DRIVE_IDLE, DRIVE_GARBAGE, DRIVE_STREAM} drive_mode_t;
+  typedef enum int {DRIVE_IDLE, DRIVE_GARBAGE, DRIVE_STREAM, DRIVE_TAIL} drive_mode_t;
   drive_mode_t drv_mode = DRIVE_IDLE;
   int drv_i = 0;
   int drv_n = 0;
@@ -285,6 +285,8 @@ module mendoza_ace_tb;
   int drv_random_from = -1;
   int drv_extra_sent = 0;
   bit drv_extra = 1'b0;
+  bit drv_tail = 1'b0;
+  int drv_garbage_left = 0;
   bit drv_gap_after [MAX_SETS];
   int drv_index = -1;
 
@@ -378,7 +380,18 @@ module mendoza_ace_tb;
     index = -1;
     data = {16'($urandom), $urandom, $urandom};
     case (drv_mode)
-      DRIVE_GARBAGE: valid = 1'b1;
+      DRIVE_GARBAGE: begin
+        valid = 1'b1;
+        if (drv_garbage_left > 0) begin
+          drv_garbage_left--;
+          if (drv_garbage_left == 0) drv_mode = DRIVE_IDLE;
+        end
+      end
+      // the reference's data-aided product has an imaginary part of 127 against any decision
+      DRIVE_TAIL: begin
+        valid = 1'b1;
+        data[15:0] = 16'h7F00;
+      end
       DRIVE_STREAM: begin
         if (drv_gap_left > 0) begin
           drv_gap_left--;
@@ -397,7 +410,7 @@ module mendoza_ace_tb;
           index = drv_n + drv_extra_sent;
           drv_extra_sent++;
         end else begin
-          drv_mode = DRIVE_IDLE;
+          drv_mode = drv_tail ? DRIVE_TAIL : DRIVE_IDLE;
         end
       end
       default: ;
@@ -1109,19 +1122,24 @@ module mendoza_ace_tb;
     endtask
 
     // releases rst_n just after a rising hclk edge and makes an access in the first hclk cycle after it
+    // Samples stay valid through the 14th clk edge after the release and must all be dropped. The reset
+    // synchronizer ends the compute reset on the second edge and the settings receiver then ignores a
+    // request for 11 cycles, so no settings can arrive before the 14th edge.
     static task automatic compute_reset_release();
-      @(negedge clk);
-      drv_mode = DRIVE_IDLE;
       bus_lock();
       @(posedge hclk);
       @(negedge clk);
+      // after the driver's falling-edge update, so that the count of dropped samples is exact
+      #0.1;
       rst_n = 1'b1;
+      drv_garbage_left = 13;
       op_read(ADDR_STATUS);
       op_write(ADDR_CONTROL, reg_control ^ 32'h0000_0100);
       op_read(ADDR_CONTROL);
       op_read(ADDR_STATUS);
       ahb_run();
       bus_unlock();
+      wait (drv_mode == DRIVE_IDLE);
     endtask
 
     static task automatic compute_reset_pulse(input int hold_hclk);
@@ -1180,14 +1198,16 @@ module mendoza_ace_tb;
       rst_n = 1'b0;
       drv_mode = DRIVE_GARBAGE;
       repeat (hold_hclk) @(negedge hclk);
-      drv_mode = DRIVE_IDLE;
       @(negedge clk);
+      #0.1;
       rst_n = 1'b1;
+      drv_garbage_left = 13;
       clear_queue();
       op_read(ADDR_STATUS);
       release_hreset_on_drive = 1'b1;
       ahb_run();
       bus_unlock();
+      wait (drv_mode == DRIVE_IDLE);
     endtask
 
     // run start
@@ -1304,12 +1324,17 @@ module mendoza_ace_tb;
       stream_case("qpsk_90", READER_LIGHT);
       truth = '{16'h4000, 16'h4000, 16'h4000, 16'h4000};
       check_phase(truth, 16'h0200);
+      stream_case("branch_choice", READER_LIGHT);
     endtask
 
     static task automatic test_range();
       init_run();
       stream_case("fullscale", READER_FULL);
       stream_case("k14_small", READER_FULL);
+      stream_case("k10_short", READER_FULL);
+      stream_case("k11_short", READER_LIGHT);
+      stream_case("k12_short", READER_LIGHT);
+      stream_case("k13_short", READER_FULL);
     endtask
 
     static task automatic test_gaps();
@@ -1339,6 +1364,14 @@ module mendoza_ace_tb;
       start_stream(c.sets, 1);
       wait_stream_done();
       $display("random_1 with gaps: %0d sets bit-exact", st_got);
+
+      // each set arrives before the next segment starts
+      read_case("branch_choice", c);
+      configure(c);
+      for (int g = 0; g < c.sets; g++) drv_gap_after[g] = 1'b1;
+      start_stream(c.sets);
+      wait_stream_done();
+      $display("branch_choice with a gap after every segment: %0d sets bit-exact", st_got);
       $display("worst latency %0d cycles, %0.2f%% of 2^k", worst_latency, worst_latency_pct);
     endtask
 
@@ -1365,6 +1398,7 @@ module mendoza_ace_tb;
       case_t b;
       case_t nxt;
       case_t other;
+      case_t rt;
       int nseg;
       int it;
       longint target;
@@ -1476,6 +1510,27 @@ module mendoza_ace_tb;
       start_stream(cur.sets);
       wait_stream_done();
       $display("commit during compute reset: %s bit-exact", cur.name);
+
+      // commits applied in mid-traffic
+      // The commit is written as the last segment ends, so it waits for the estimator. The samples after
+      // that segment stay valid until the cycle after the set and must all be dropped by the restart,
+      // and the stream starts again from its first sample after a gap of 12 cycles.
+      read_case("restart_traffic", rt);
+      configure(rt);
+      for (int r = 0; r < 3; r++) begin
+        drv_tail = 1'b1;
+        start_stream(cur.sets);
+        wait (st_seg_end[cur.sets - 1] >= 0 || st_aborted);
+        commit_only();
+        wait (st_got >= st_sets || st_aborted);
+        drv_mode = DRIVE_IDLE;
+        drv_tail = 1'b0;
+        wait_stream_done(1'b0);
+        repeat (12) @(negedge clk);
+      end
+      start_stream(cur.sets);
+      wait_stream_done();
+      $display("commits in mid-traffic: %s bit-exact after every restart", cur.name);
     endtask
 
     static task automatic test_resets();
@@ -1796,7 +1851,7 @@ module mendoza_ace_tb;
     case (test_name)
       "workload": begin hclk_offset = 3.31; watchdog_ns = 150000.0; end
       "phase": begin hclk_offset = 5.17; watchdog_ns = 200000.0; end
-      "range": begin hclk_offset = 7.93; watchdog_ns = 600000.0; end
+      "range": begin hclk_offset = 7.93; watchdog_ns = 1500000.0; end
       "gaps": begin hclk_offset = 11.29; watchdog_ns = 300000.0; end
       "window": begin hclk_offset = 13.07; watchdog_ns = 500000.0; end
       "results": begin hclk_offset = 1.73; watchdog_ns = 300000.0; end

@@ -17,12 +17,16 @@ QPSK = 1
 
 def case(name, mode, k, window, segments, seed, phases, amplitude=100, noise=8.0,
          delays=(0, 0, 0, 0, 0), path_delays=(0, 0, 0, 0, 0), drift=(0, 0, 0, 0, 0),
-         shaped=False, description=""):
+         shaped=False, independent=(), description=""):
+    if not isinstance(amplitude, (list, tuple)):
+        amplitude = [amplitude] * model.ANTENNAS
+    if not isinstance(noise, (list, tuple)):
+        noise = [noise] * model.ANTENNAS
     return {
         "name": name, "mode": mode, "k": k, "window": window, "segments": segments,
-        "seed": seed, "phases": list(phases), "amplitude": amplitude, "noise": noise,
+        "seed": seed, "phases": list(phases), "amplitude": list(amplitude), "noise": list(noise),
         "delays": list(delays), "path_delays": list(path_delays), "drift": list(drift),
-        "shaped": shaped, "description": description,
+        "shaped": shaped, "independent": list(independent), "description": description,
     }
 
 
@@ -66,6 +70,25 @@ CASES = [
     case("short_b", QPSK, 8, 3, 2, 12, [100, 10, 190, 280, 55], noise=8,
          delays=[1, 4, 3, 6, 2], path_delays=[6, 3, 4, 1, 5],
          description="short QPSK stream with compensated path delays for reset and commit tests"),
+    case("branch_choice", QPSK, 7, 1, 24, 42, [20, 75, 140, 230, 300],
+         amplitude=[100, 100, 100, 2, 100], noise=[8, 8, 8, 1, 8], independent=(3, 4),
+         drift=[0, 0.07, 0, 0, 0],
+         description="antennas 3 and 4 carry symbols of their own on the common carrier, antenna 3 at an amplitude of 2, and antenna 1 drifts by 25 degrees per segment, so the branch choice rests on small data-aided residuals that every rotation and decision moves"),
+    case("restart_traffic", QPSK, 8, 1, 4, 342, [14, 241, 257, 16, 172],
+         amplitude=[20, 110, 93, 100, 64], noise=[8, 2, 1, 4, 4], independent=(0, 3),
+         description="weak reference (amplitude 20) and antenna 3 with symbols of their own, so that the reference's data-aided state is small and the branch choice follows the first products after a restart, streamed again after every commit applied in mid-traffic"),
+    case("k10_short", QPSK, 10, 2, 3, 13, [35, 80, 200, 310, 150],
+         amplitude=[100, 100, 100, 3, 100], noise=[8, 8, 8, 1, 8], independent=(3,),
+         description="short stream at k = 10 with antenna 3 at an amplitude of 3 and symbols of its own"),
+    case("k11_short", BPSK, 11, 2, 2, 14, [300, 10, 95, 170, 250],
+         amplitude=[100, 100, 100, 3, 100], noise=[8, 8, 8, 1, 8], independent=(3,),
+         description="short stream at k = 11 with antenna 3 at an amplitude of 3 and symbols of its own"),
+    case("k12_short", QPSK, 12, 1, 2, 15, [120, 45, 260, 20, 330],
+         amplitude=[100, 100, 100, 3, 100], noise=[8, 8, 8, 1, 8], independent=(3,),
+         description="short stream at k = 12 with antenna 3 at an amplitude of 3 and symbols of its own"),
+    case("k13_short", BPSK, 13, 1, 2, 16, [60, 190, 5, 275, 100],
+         amplitude=[100, 100, 100, 3, 100], noise=[8, 8, 8, 1, 8], independent=(3,),
+         description="short stream at k = 13 with antenna 3 at an amplitude of 3 and symbols of its own"),
 ] + [random_case(i) for i in range(4)]
 
 
@@ -102,15 +125,22 @@ def make_samples(spec):
     count = spec["segments"] << spec["k"]
     longest = max(spec["path_delays"])
     signal = baseband(rng, count + longest, spec["mode"], spec["shaped"])
+
+    # antennas listed as independent carry their own symbols on the same carrier
+    own = {}
+    for a in spec["independent"]:
+        own[a] = baseband(random.Random(100 * spec["seed"] + a), count + longest, spec["mode"], spec["shaped"])
+
     samples = []
     for n in range(count):
         sample = []
         for a in range(model.ANTENNAS):
             theta = math.radians(spec["phases"][a]) + 2 * math.pi * spec["drift"][a] * n / 128
-            value = spec["amplitude"] * signal[n + longest - spec["path_delays"][a]]
+            source = own.get(a, signal)
+            value = spec["amplitude"][a] * source[n + longest - spec["path_delays"][a]]
             value *= complex(math.cos(theta), math.sin(theta))
-            i = quantize(value.real + rng.gauss(0, spec["noise"]))
-            q = quantize(value.imag + rng.gauss(0, spec["noise"]))
+            i = quantize(value.real + rng.gauss(0, spec["noise"][a]))
+            q = quantize(value.imag + rng.gauss(0, spec["noise"][a]))
             sample.append((i, q))
         samples.append(sample)
     return samples
@@ -153,7 +183,7 @@ def write_case(spec, lags, root):
     return sets
 
 
-def write_readme(root):
+def write_readme(root, lags):
     lines = [
         "Test cases",
         "==========",
@@ -168,7 +198,7 @@ def write_readme(root):
         "",
         "To regenerate the folder and to check that it is current::",
         "",
-        "   python3 tests/generate_cases.py --lags 3",
+        "   python3 tests/generate_cases.py --lags %d" % lags,
         "   python3 tests/check_cases.py",
         "",
         ".. list-table::",
@@ -200,7 +230,7 @@ def main():
         write_case(spec, args.lags, args.output)
     with open(os.path.join(args.output, "LAGS"), "w") as handle:
         handle.write("%d\n" % args.lags)
-    write_readme(args.output)
+    write_readme(args.output, args.lags)
     return 0
 
 
