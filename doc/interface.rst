@@ -103,7 +103,9 @@ Sample link
 A sample is accepted in every cycle in which ``fe_sample_valid`` is high and
 the compute domain is ready (out of reset and holding settings). There is no
 back-pressure, and a sample presented while the compute domain is not ready is
-dropped. The ready state is visible as ``STATUS.COMPUTE_RESET``.
+dropped. The ready state is visible as ``STATUS.COMPUTE_RESET``. A restart
+drops the sample presented in its own cycle, so the first sample of the new
+stream is the one presented in the cycle after it.
 
 Register map
 ------------
