@@ -15,6 +15,7 @@
     "rtl/result_receiver.v",
     "rtl/result_sender.v",
     "rtl/sample_capture.v",
+    "rtl/sample_line.v",
     "rtl/segment_timer.v",
     "rtl/settings_receiver.v",
     "rtl/settings_sender.v",

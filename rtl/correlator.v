@@ -38,44 +38,35 @@ module correlator #(
     end
 
     // lag line: antenna tap i is the sample i accepted samples back
-    wire [8*LAGS-1:0] antenna_taps;
-    wire [7:0]        reference_tap;
+    wire [8*LAGS-1:0]   antenna_taps;
+    wire [8*LATEST+7:0] reference_taps;
+    wire [7:0]          reference_tap = reference_taps[8*LATEST +: 8];
 
-    assign antenna_taps[7:0] = antenna_copy;
+    sample_line #(
+        .WIDTH(8),
+        .DEPTH(LAGS-1)
+    ) u_antenna_line (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .restart(restart),
+        .advance(copy_valid),
+        .sample(antenna_copy),
+        .taps(antenna_taps)
+    );
 
-    generate
-        if (LAGS > 1) begin : line
-            reg  [8*(LAGS-1)-1:0] antenna_history;
-            reg  [8*LATEST-1:0]   reference_history;
-            wire [8*LATEST+7:0]   reference_taps = {reference_history, reference_copy};
-            wire                  line_clk;
-
-            clock_gate u_clock_gate (
-                .clk(clk),
-                .enable(copy_valid | restart),
-                .test_enable(scan_en),
-                .gated_clk(line_clk)
-            );
-
-            always @(posedge line_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    antenna_history <= {8*(LAGS-1){1'b0}};
-                    reference_history <= {8*LATEST{1'b0}};
-                end else if (restart) begin
-                    antenna_history <= {8*(LAGS-1){1'b0}};
-                    reference_history <= {8*LATEST{1'b0}};
-                end else begin
-                    antenna_history <= antenna_taps[8*(LAGS-1)-1:0];
-                    reference_history <= reference_taps[8*LATEST-1:0];
-                end
-            end
-
-            assign antenna_taps[8*LAGS-1:8] = antenna_history;
-            assign reference_tap = reference_taps[8*LATEST +: 8];
-        end else begin : no_line
-            assign reference_tap = reference_copy;
-        end
-    endgenerate
+    sample_line #(
+        .WIDTH(8),
+        .DEPTH(LATEST)
+    ) u_reference_line (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .restart(restart),
+        .advance(copy_valid),
+        .sample(reference_copy),
+        .taps(reference_taps)
+    );
 
     wire signed [3:0] reference_i = reference_tap[7:4];
     wire signed [3:0] reference_q = reference_tap[3:0];

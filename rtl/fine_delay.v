@@ -10,27 +10,20 @@ module fine_delay (
     output reg         delayed_valid
 );
 
-    // history[16i+15:16i] holds the sample i+1 accepted samples back
-    reg  [16*7-1:0] history;
-    wire [16*8-1:0] taps = {history, sample};
-    wire            history_clk;
+    wire [16*8-1:0] taps;
 
-    clock_gate u_clock_gate (
+    sample_line #(
+        .WIDTH(16),
+        .DEPTH(7)
+    ) u_line (
         .clk(clk),
-        .enable(sample_valid | restart),
-        .test_enable(scan_en),
-        .gated_clk(history_clk)
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .restart(restart),
+        .advance(sample_valid),
+        .sample(sample),
+        .taps(taps)
     );
-
-    always @(posedge history_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            history <= {16*7{1'b0}};
-        end else if (restart) begin
-            history <= {16*7{1'b0}};
-        end else begin
-            history <= taps[16*7-1:0];
-        end
-    end
 
     // tap select
     always @(posedge clk or negedge rst_n) begin

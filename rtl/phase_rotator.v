@@ -33,34 +33,22 @@ module phase_rotator #(
         end
     end
 
-    generate
-        if (LATEST > 0) begin : line
-            reg  [16*LATEST-1:0] history;
-            wire [16*LATEST+15:0] history_taps = {history, sample_copy};
-            wire                  line_clk;
+    wire [16*LATEST+15:0] line_taps;
 
-            clock_gate u_clock_gate (
-                .clk(clk),
-                .enable(copy_valid | restart),
-                .test_enable(scan_en),
-                .gated_clk(line_clk)
-            );
+    sample_line #(
+        .WIDTH(16),
+        .DEPTH(LATEST)
+    ) u_line (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .restart(restart),
+        .advance(copy_valid),
+        .sample(sample_copy),
+        .taps(line_taps)
+    );
 
-            always @(posedge line_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    history <= {16*LATEST{1'b0}};
-                end else if (restart) begin
-                    history <= {16*LATEST{1'b0}};
-                end else begin
-                    history <= history_taps[16*LATEST-1:0];
-                end
-            end
-
-            assign line_out = history_taps[16*LATEST +: 16];
-        end else begin : no_line
-            assign line_out = sample_copy;
-        end
-    endgenerate
+    assign line_out = line_taps[16*LATEST +: 16];
 
     // segment count of the samples entering the rotator
     wire [13:0] segment_mask = ~(14'h3fff << (7 + k_select));
