@@ -7,6 +7,7 @@ CONFIG := signoff/mendoza_ace.toml
 all: place
 
 include flow/flow.mk
+include flow/backend.mk
 
 cases:
 	$(PYTHON) tests/generate_cases.py --lags $(LAGS)

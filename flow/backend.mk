@@ -1,0 +1,85 @@
+PYTHON_EXE ?= $(shell command -v python3)
+export PYTHON_EXE
+ROUTE_SETUP_LIMIT ?= -0.3
+
+CTS_INPUTS = flow/common.tcl flow/backend.tcl flow/cts.tcl sdc/func.sdc
+ROUTE_INPUTS = flow/common.tcl flow/backend.tcl flow/route.tcl sdc/func.sdc
+ECO_INPUTS = flow/common.tcl flow/backend.tcl flow/eco.tcl sdc/func.sdc
+FINISH_INPUTS = flow/common.tcl flow/backend.tcl flow/finish.tcl sdc/func.sdc
+VIEWS_INPUTS = flow/views.tcl sdc/func.sdc
+
+CTS_KEY := $(call chain_hash,$(PLACE_KEY) $(call content_hash,$(CTS_INPUTS)))
+ROUTE_KEY := $(call chain_hash,$(CTS_KEY) $(call content_hash,$(ROUTE_INPUTS)))
+ECO_KEY := $(call chain_hash,$(ROUTE_KEY) $(call content_hash,$(ECO_INPUTS)))
+FINISH_KEY := $(call chain_hash,$(ECO_KEY) $(call content_hash,$(FINISH_INPUTS)))
+VIEWS_KEY := $(call chain_hash,$(FINISH_KEY) $(call content_hash,$(VIEWS_INPUTS)))
+
+CTS_STAMP = build/cts/.key-$(CTS_KEY)
+ROUTE_STAMP = build/route/.key-$(ROUTE_KEY)
+ECO_STAMP = build/eco/.key-$(ECO_KEY)
+FINISH_STAMP = build/final/.key-$(FINISH_KEY)
+VIEWS_STAMP = build/views/.key-$(VIEWS_KEY)
+
+.PHONY: cts route eco finish views signoff-full clock-report scan-shift layout-picture
+
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
+finish: $(FINISH_STAMP)
+views: $(VIEWS_STAMP)
+
+# clock trees, timing repair at both corners
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -rf build/cts
+	mkdir -p build/cts build/logs
+	$(OPENROAD) flow/cts.tcl > build/logs/cts.log 2>&1
+	grep '^cts\|^memory\|^clock net\|^rebuffer' build/logs/cts.log
+	touch $@
+
+# global route, repair, antennas and detailed route
+# ROUTE_SETUP_LIMIT is the worst setup slack at global route with which detailed routing may start.
+$(ROUTE_STAMP): $(CTS_STAMP)
+	rm -rf build/route
+	mkdir -p build/route build/logs
+	ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) $(OPENROAD) flow/route.tcl > build/logs/route.log 2>&1; \
+		status=$$?; grep '^global route\|^route' build/logs/route.log; exit $$status
+	touch $@
+
+# last repairs on the extracted routed database
+$(ECO_STAMP): $(ROUTE_STAMP)
+	rm -rf build/eco
+	mkdir -p build/eco build/logs
+	$(OPENROAD) flow/eco.tcl > build/logs/eco.log 2>&1; \
+		status=$$?; grep '^eco' build/logs/eco.log; exit $$status
+	touch $@
+
+# fill, database, DEF, netlist, parasitics and GDS
+$(FINISH_STAMP): $(ECO_STAMP)
+	rm -rf build/final
+	mkdir -p build/final build/logs
+	$(OPENROAD) flow/finish.tcl > build/logs/finish.log 2>&1; \
+		status=$$?; grep '^finish' build/logs/finish.log; exit $$status
+	touch $@
+
+# abstract and timing views, one session for each corner
+$(VIEWS_STAMP): $(FINISH_STAMP)
+	rm -rf build/views
+	mkdir -p build/views build/logs
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > build/logs/views_slow.log 2>&1
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > build/logs/views_fast.log 2>&1
+	grep '^views' build/logs/views_slow.log build/logs/views_fast.log
+	touch $@
+
+clock-report: $(FINISH_STAMP)
+	$(OPENROAD) scripts/clock_report.tcl > build/logs/clock_report.log 2>&1; \
+		status=$$?; sed -n '/^clock  /,$$p' build/logs/clock_report.log; exit $$status
+
+scan-shift: $(FINISH_STAMP)
+	bash scripts/scan_shift.sh
+
+layout-picture: $(FINISH_STAMP)
+	klayout -zz -rd gds=build/final/mendoza_ace.gds -rd png=build/final/mendoza_ace.png \
+		-r scripts/layout_picture.py
+
+signoff-full: $(FINISH_STAMP) $(VIEWS_STAMP)
+	signoff run $(CONFIG)
