@@ -64,6 +64,17 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03 -max_utilization 70 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
+# scan shift
+# In scan mode the reset synchronizers pass both resets straight through, so the reset ports reach every
+# register's reset pin well inside the clock insertion delay. Removal and hold there are repaired under the
+# shift constraints, read over the functional ones once the functional exceptions on rst_n are taken off.
+# The functional constraints are read again afterwards.
+unset_path_exceptions -setup -from [get_ports rst_n]
+unset_path_exceptions -hold -from [get_ports rst_n]
+read_sdc sdc/shift.sdc
+repair_timing -hold -hold_margin 0.03 -max_utilization 70 -verbose
+read_sdc sdc/func.sdc
+
 # new and resized cells only
 # Every other cell is locked while the new ones are legalized, so that nothing else moves.
 set edited 0

@@ -80,7 +80,7 @@ module window (
 
     clock_gate u_memory_gate (
         .clk(clk),
-        .enable(memory_enable | capture_pending | updating),
+        .enable(memory_enable | capture_pending),
         .test_enable(scan_en),
         .gated_clk(memory_clk)
     );
@@ -94,14 +94,12 @@ module window (
         .read_data(memory_read_data)
     );
 
-    // the captured word shifts out one field per update cycle, so the subtraction needs no field select
+    // read data straight into the capture flip-flops, which share the memory's clock branch
     always @(posedge memory_clk or negedge rst_n) begin
         if (!rst_n)
             read_word <= 64'd0;
-        else if (capture_pending)
+        else
             read_word <= memory_read_data;
-        else if (updating)
-            read_word <= {read_word[47:0], 16'd0};
     end
 
     // pointer and fill state, updated in the write cycle
@@ -138,8 +136,22 @@ module window (
     wire [23:0] updated = sums[95:72] + {{8{added[15]}}, added} - {{8{removed[15]}}, removed};
     wire        sum_clk;
 
-    always @(*) begin
-        removed = subtract ? read_word[63:48] : 16'd0;
+    // the field to subtract is selected a cycle ahead, so the update itself has no field select
+    wire [1:0] next_field = updating ? field + 2'd1 : 2'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            removed <= 16'd0;
+        end else if (!subtract) begin
+            removed <= 16'd0;
+        end else begin
+            case (next_field)
+                2'd0:    removed <= read_word[63:48];
+                2'd1:    removed <= read_word[47:32];
+                2'd2:    removed <= read_word[31:16];
+                default: removed <= read_word[15:0];
+            endcase
+        end
     end
 
     always @(posedge clk or negedge rst_n) begin
