@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was raised later from the
 same two documents. Each row gives the failing case that was shown, its
 severity, the fix that the specification now carries, and the test or run that
-covers it. The result column names the run that gave it. A case whose run has
-not been made yet says so.
+covers it, with its result. Bench results are from the run of
+``signoff --only lock,design,bench`` on the commit that added this table's
+results.
 
 Findings
 --------
@@ -30,7 +31,8 @@ Findings
        carries D_b times the conjugate of D_0, whose phase is free of the
        frame. Products use unrotated samples.
      - Bench cases ``bpsk_180``, ``qpsk_90`` and ``bpsk_ref40`` in the run
-       ``test=phase``.
+       ``test=phase``: bit-exact, and within 0x200 of the true phase once the
+       window is full. Passes.
    * - R2
      - With x << 14 and truncation, k = 14 read a mean of 0.5 input steps as 0.
      - serious
@@ -38,13 +40,14 @@ Findings
        remaining dead band of 2^(k-F) steps is stated for every k in the
        specification (Averages).
      - Bench case ``k14_small``, bit-exact against the model, in the run
-       ``test=range``.
+       ``test=range``. Passes.
    * - R3
      - A QPSK sample of (-128, -128) against its decision (-1, -1) gives +256,
        which wraps in 9 bits.
      - serious
      - Data-aided products are 10 bits wide with F = 14.
-     - Bench case ``fullscale`` in the run ``test=range``.
+     - Bench case ``fullscale`` in the run ``test=range``, with 508 products
+       of +256 and 282 of -256. Passes.
    * - R4
      - With a reset synchronizer on the fabric reset, a write in the first two
        cycles after release completed OKAY and was lost.
@@ -52,8 +55,8 @@ Findings
      - ``ahb_hresetn`` resets the register block directly, and its release is
        timed as recovery and removal in the bus budget.
      - Run ``test=resets``: accesses in the first and second ``hclk`` cycle
-       after the reset ends, read back. Recovery and removal in sign-off
-       timing.
+       after the reset ends, read back. Passes. Recovery and removal in
+       sign-off timing, see runs/.
    * - R5
      - A reset of one domain alone flipped a two-phase toggle, loaded defaults
        into a running compute domain, sent a false all-zero set, or deadlocked
@@ -65,6 +68,8 @@ Findings
        while the compute domain is in reset.
      - Run ``test=resets``: each reset alone in mid-traffic at many phases,
        after odd and even commit counts, and a fabric reset during a commit.
+       Passes. A compute reset in the cycle right after a set drops that set
+       before its transfer starts, as the interface description states.
    * - R6
      - With every unit advancing only on a valid sample, a 300-cycle gap after
        a segment end held its last products, and the estimate left about 380
@@ -74,7 +79,8 @@ Findings
        a valid sample. Every other register carries a valid bit and runs every
        cycle.
      - Run ``test=gaps``: a 300-cycle gap right after a segment end and 50%
-       random valid. The latency is asserted against 2^k in every run.
+       random valid. The latency is asserted against 2^k in every run. Passes;
+       the worst latency in the workload is 92 of 128 cycles.
    * - R7
      - A commit during the segment-end sequence left the window claiming a slot
        it never wrote, and a mode change during the CORDIC gave an estimate off
@@ -82,14 +88,15 @@ Findings
      - serious
      - A commit is applied only while the sequence and the estimator are idle,
        and restarts the whole pipeline. The estimate in force returns to zero.
-     - Run ``test=commits``: a commit at each cycle offset from 0 to 130 after a
-       segment end.
+     - Run ``test=commits``: 44 streams with a commit completing 0 to 131
+       cycles after a segment end, and commits in mid-traffic. Passes.
    * - R8
      - Reading a set as three words mixed two sets about 4% of the time at
        k = 7.
      - serious
      - Reading ``SEQUENCE`` copies the whole set into a read shadow.
-     - Run ``test=ahb``: a new set arriving between every pair of reads.
+     - Run ``test=ahb``: 25 shadow reads, 23 of them overlapped by a new set.
+       Passes.
    * - R9
      - At 15% less cell area, 3:2 at 54% gives a core too narrow for two SRAMs
        side by side and a passage.
@@ -97,7 +104,8 @@ Findings
      - The core is at least 1,629 um wide. Below the matching cell area the
        core keeps the smallest 3:2 outline that holds the rows, and
        utilization is listed as a miss.
-     - The floorplan check in CI, and the outline computed at RTL freeze.
+     - The floorplan check in CI. The cell area at LAGS = 1 (about 657,000
+       um2) is above the floor, and the core is 1,838 um wide.
    * - R10
      - About 650 signals had to cross about 277 usable tracks between the SRAM
        rows.
@@ -105,16 +113,17 @@ Findings
      - Both rows face north, only the lower row's windows sit in the channel,
        the snapshot moves 16 bits per cycle, the sums leave on a shared bus,
        and the readout is computed beside the averages.
-     - The crossing count from the placed netlist and the global-route
-       congestion at the passage, recorded in runs/.
+     - The crossing count from the placed netlist: 165 to 182 nets across a
+       passage of about 270 um, with no global-route overflow (runs/
+       placement.rst).
    * - R11
      - The planned loop was 6.7 ns derated with an ideal prefix adder and
        8.8 ns with the default adder map, against 6.93 ns.
      - serious
      - The loop is rebuilt as one carry-save row and a hand-built prefix
        adder, with saturation beside it, and the equality is proved.
-     - ``make prove`` for every k and both widths, and each loop's worst setup
-       slack after placement.
+     - ``make prove`` for every k and both widths passes. Each loop's worst
+       setup slack after placement is in runs/place_loops.rpt.
    * - S1
      - BPSK with the reference at a carrier phase of 90 degrees: the sign of I
        of the sum carries no data, so the data-aided averages fall to about
@@ -123,7 +132,8 @@ Findings
      - serious
      - Decisions are quadrant-valued in both modes, so the product with the
        conjugate of D_0 removes the frame at every carrier phase.
-     - Bench case ``bpsk_ref90`` in the run ``test=phase``.
+     - Bench case ``bpsk_ref90`` in the run ``test=phase``: antenna 1 reads
+       0x8000 within the tolerance. Passes.
 
 Minor findings
 --------------

@@ -445,6 +445,16 @@ At 3:2 and 54% that needs at least 585,000 um2 of standard cells. Below that,
 the core keeps the smallest 3:2 outline that holds the rows, and utilization is
 listed as a miss.
 
+Until the outline is frozen, the floorplan stage sizes it from the synthesized
+cell area A without ABC's buffers. Scan, port buffers, repair and the clock
+tree were measured to add about 27% at placement and after the tree, so the
+core area is (1.27 A + 372,722) / 0.54 um2, where 372,722 um2 is the four
+SRAMs at 784.48 x 118.78 um. The die is 1.5 times as wide as it is tall,
+with margins of 10.08 um to the core at the west and east edges and 11.34 um
+at the north and south edges, on the site and row grid. With A = 657,257 um2 at LAGS = 1 this gives a core of 1,838 x 1,213 um
+and a die of 1,859 x 1,239 um, so the passage between the upper SRAMs is
+about 270 um wide.
+
 Sample capture, fine delays and modulation removal fill the west third above
 the SRAMs, beside the ``fe_sample`` pins on the west edge. The correlators and
 averages fill the middle, one group per baseline, each with its own registered
