@@ -2,7 +2,7 @@ PYTHON ?= /usr/bin/python3
 LAGS ?= 1
 CONFIG := signoff/mendoza_ace.toml
 
-.PHONY: all check cases check-cases prove four-state bench early clean
+.PHONY: all check cases check-cases prove four-state bench early clean pin-order loop-report signoff
 
 all: place
 
@@ -32,3 +32,19 @@ check:
 
 clean:
 	rm -rf build/*
+
+# hand-off figures on the final database
+pin-order: $(FINISH_STAMP)
+	$(OPENROAD) scripts/pin_order.tcl > build/logs/pin_order.log 2>&1; \
+		status=$$?; tail -n 1 build/logs/pin_order.log; exit $$status
+
+loop-report: $(FINISH_STAMP)
+	$(OPENROAD) scripts/loop_report.tcl > build/logs/loop_report.log 2>&1; \
+		status=$$?; grep '^loops' build/logs/loop_report.log; exit $$status
+
+# the whole sign-off: the command on the final database, then the project's own scripts
+signoff: $(FINISH_STAMP) $(VIEWS_STAMP)
+	status=0; \
+	signoff run $(CONFIG) -j 8 || status=1; \
+	$(MAKE) -k scan-shift four-state check-floorplan clock-report loop-report pin-order || status=1; \
+	exit $$status

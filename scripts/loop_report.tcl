@@ -1,0 +1,9 @@
+source flow/common.tcl
+source flow/loops.tcl
+set ::clock_tree_built 1
+read_stage build/final/mendoza_ace.odb
+read_spef -corner slow build/final/parasitics/mendoza_ace_slow.spef
+read_spef -corner fast build/final/parasitics/mendoza_ace_fast.spef
+
+file mkdir build/final/reports
+report_loops build/final/reports/loops.rpt
