@@ -51,4 +51,17 @@ counts cells and SRAMs over the core.
      - 783,354
      - placement.rst
 
+   * - F1
+     - e690d57
+     - GDS and sign-off
+     - -0.957 routed
+     - -6.62
+     - +0.025 (shift removal -0.424)
+     - 0
+     - 0 router violations
+     - 834,276
+     - full_pass.rst
+
+From F1 on, the slack is from sign-off on extracted parasitics with
+propagated clocks, and the hold figure is the worst of every mode and corner.
 Cell counts per LAGS value are in lags_choice.rst.
