@@ -122,8 +122,9 @@ Findings
      - serious
      - The loop is rebuilt as one carry-save row and a hand-built prefix
        adder, with saturation beside it, and the equality is proved.
-     - ``make prove`` for every k and both widths passes. Each loop's worst
-       setup slack after placement is in runs/place_loops.rpt.
+     - ``make prove`` for every k and both widths passes. After routing and
+       extraction every loop meets setup at the slow corner, the worst by
+       0.531 ns (runs/final_loops.rpt, run F1).
    * - S1
      - BPSK with the reference at a carrier phase of 90 degrees: the sign of I
        of the sum carries no data, so the data-aided averages fall to about
@@ -153,7 +154,8 @@ Minor findings
    * - SRAM input hold is about 1.0 ns at the slow corner and 0.4 ns at the
        fast one.
      - About 560 delay cells are budgeted at the SRAM inputs.
-     - Hold at both corners after the clock tree.
+     - Hold at both corners after the clock tree: met in run F1, worst
+       functional hold +0.025 ns.
    * - The k select was at risk of being treated as static.
      - It is timed as any other path, with no exception.
      - The SDC holds no exception on it.

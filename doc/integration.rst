@@ -53,8 +53,9 @@ Pins are grouped by edge so that each interface faces its partner:
    * - east
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
 
-The pin order along each edge is written by ``make views`` into the pin-order
-file for the channelizer owner (``build/views/mendoza_ace.pins``).
+The pin order along each edge, with each pin's layer and position, is written
+by ``make pin-order`` for the channelizer owner (``build/final/pin_order.txt``).
+The draft from the first full pass is ``runs/pin_order.txt``.
 
 Clocks and timing
 -----------------
@@ -81,8 +82,10 @@ Power
 
 The static IR-drop limit of 3% of 1.2 V is shared between the macro and the
 chip, because their drops add. The macro's own drop, measured from its
-TopMetal1 pins at the workload's power, is reported in runs/, and the chip's
-grid must keep its share to the remainder.
+TopMetal1 pins at the workload's power of 62.6 mW, was 4.2 mV (0.35%) in the
+first full pass, so the chip's grid must keep its drop to the TopMetal1 pins
+within about 31 mV (2.6%). The macro's share is budgeted at 0.5% to leave
+room for later passes.
 
 Test
 ----

@@ -29,37 +29,8 @@ puts [format "memory read: worst setup slack %.3f ns at %s" [get_property $read_
 report_checks -path_delay max -through $read_data -format full_clock_expanded > $reports/memory_read.rpt
 
 # averaging loops
-# Each loop is reported twice: the worst setup slack at its state registers from any start, and that of
-# the loop alone, from its own registers back to them.
-set loops {}
-foreach cell [all_registers -cells] {
-    set name [get_full_name $cell]
-    if {![regexp {^(u_correlator_\d+|u_data_aided)[./](?:(?:lag|antenna)\[(\d+)\][./])?u_average_(?:(?:lag|ant)(\d+)_)?(real|imag)[./]} \
-            $name -> unit outer inner component]} {
-        continue
-    }
-    set kind [expr {$unit eq "u_data_aided" ? "antenna" : "lag"}]
-    dict lappend loops "$unit $kind $outer$inner $component" $cell
-}
-set loop_report [open $reports/loops.rpt w]
-puts $loop_report [format "%-34s %10s %10s" loop "any start" "own loop"]
-set worst_any {}
-set worst_own {}
-foreach key [lsort -dictionary [dict keys $loops]] {
-    set cells [dict get $loops $key]
-    set data [get_pins -of_objects $cells -filter "lib_pin_name == D"]
-    set any [tcl::mathfunc::min {*}[lmap pin $data {get_property $pin slack_max}]]
-    set own [get_property [find_timing_paths -from $cells -to $data -path_delay max] slack]
-    lappend worst_any $any
-    lappend worst_own $own
-    puts $loop_report [format "%-34s %10.3f %10.3f" $key $any $own]
-}
-close $loop_report
-puts "loops: [dict size $loops] averaging loops, worst setup slack in $reports/loops.rpt"
-if {[dict size $loops] > 0} {
-    puts [format "loops: worst %.3f ns from any start, %.3f ns within the loop" \
-        [tcl::mathfunc::min {*}$worst_any] [tcl::mathfunc::min {*}$worst_own]]
-}
+source flow/loops.tcl
+report_loops $reports/loops.rpt
 
 # passage crossing
 # The channel is everything below the upper row's bottom edge. A net with pins there and elsewhere runs
