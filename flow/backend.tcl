@@ -87,3 +87,26 @@ proc extract_corners {base} {
         read_spef -corner $corner ${base}_$corner.spef
     }
 }
+
+# detailed route with antenna rounds
+# The router gets 8 threads. A run that still has violations after 40 iterations is not converging, so the
+# caller fails its stage on the counts that this returns.
+proc route_in_detail {reports} {
+    set_thread_count 8
+    detailed_route -output_drc $reports/drc.rpt -droute_end_iter 40 -verbose 1
+    for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/antenna.rpt] > 0} {incr round} {
+        repair_antennas sg13g2_antennanp -ratio_margin 20
+        detailed_route -output_drc $reports/drc.rpt -droute_end_iter 40 -verbose 1
+    }
+    set_thread_count 4
+    global_connect
+
+    set violations 0
+    if {[file exists $reports/drc.rpt]} {
+        set report [open $reports/drc.rpt]
+        set violations [regexp -all -line {^\s*violation type:} [read $report]]
+        close $report
+    }
+    set antennas [check_antennas -report_file $reports/antenna.rpt]
+    return [list $violations $antennas]
+}

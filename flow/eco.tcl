@@ -117,26 +117,11 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 puts "eco: $touched nets rerouted"
 
 # detailed route of the edits
-if {$touched > 0} {
-    set_thread_count 8
-    detailed_route -output_drc $reports/drc.rpt \
-        -droute_end_iter 40 -verbose 1
-    for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/antenna.rpt] > 0} {incr round} {
-        repair_antennas sg13g2_antennanp -ratio_margin 20
-        detailed_route -output_drc $reports/drc.rpt \
-            -droute_end_iter 40 -verbose 1
-    }
-    set_thread_count 4
-    global_connect
-}
-
 set violations 0
-if {[file exists $reports/drc.rpt]} {
-    set report [open $reports/drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-}
 set antennas [check_antennas -report_file $reports/antenna.rpt]
+if {$touched > 0} {
+    lassign [route_in_detail $reports] violations antennas
+}
 puts "eco: $violations routing violations, $antennas antenna violations"
 write_db build/eco/mendoza_ace.odb
 

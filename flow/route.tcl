@@ -67,29 +67,8 @@ if {$setup_wns < $setup_limit} {
         $setup_wns $setup_limit]
 }
 
-# detailed route
-# The router gets 8 threads. A run that still has violations after 40 iterations is not converging and
-# fails the stage.
-set_thread_count 8
-detailed_route -output_drc $reports/drc.rpt \
-    -droute_end_iter 40 -verbose 1
-
-# antennas after routing
-for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/antenna.rpt] > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -ratio_margin 20
-    detailed_route -output_drc $reports/drc.rpt \
-        -droute_end_iter 40 -verbose 1
-}
-set_thread_count 4
-global_connect
-
-set violations 0
-if {[file exists $reports/drc.rpt]} {
-    set report [open $reports/drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-}
-set antennas [check_antennas -report_file $reports/antenna.rpt]
+# detailed route and antennas
+lassign [route_in_detail $reports] violations antennas
 puts "route: $violations routing violations, $antennas antenna violations"
 
 write_db build/route/mendoza_ace.odb
