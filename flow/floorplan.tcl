@@ -111,7 +111,10 @@ foreach inst $srams location $sites {
     $inst setPlacementStatus FIRM
     puts [format "memory: %s at %.2f %.2f MX" [$inst getName] $x $y]
 }
-cut_rows -halo_width_x 0 -halo_width_y 0
+
+# The rows stop 5 um short of every macro edge. Cells that abutted the SRAMs broke the kit's Metal1, NWell,
+# pSD and nBuLay spacing to the macro's own edge geometry.
+cut_rows -halo_width_x 5.0 -halo_width_y 5.0
 
 # keep-outs
 # A hard strip along each macro's pin edge leaves the pins to the router. The passage between the upper

@@ -62,6 +62,27 @@ counts cells and SRAMs over the core.
      - 834,276
      - full_pass.rst
 
+   * - P4
+     - e690d57 with the window difference register, not landed
+     - placement, global route
+     - -0.11 placed, -2.05 routed
+     - -0.11, -19.29
+     - -0.67
+     - 0
+     - not run
+     - not recorded
+     - full_pass.rst
+   * - P5
+     - e690d57 RTL with the 5 um row halo at the SRAMs
+     - placement, global route
+     - +0.04 placed, -1.27 routed
+     - 0.00, -18.21
+     - -0.63
+     - 0
+     - not run
+     - not recorded
+     - full_pass.rst
+
 From F1 on, the slack is from sign-off on extracted parasitics with
 propagated clocks, and the hold figure is the worst of every mode and corner.
 Cell counts per LAGS value are in lags_choice.rst.

@@ -93,8 +93,11 @@ Sign-off
      - slack, electrical
      - fail, listed in signoff/pending
    * - decks
-     - drc, lvs
-     - see below
+     - lvs
+     - pass
+   * - decks
+     - drc
+     - fail, 2,702 markers along the SRAM edges, listed in signoff/pending
 
 The failing items:
 
@@ -104,12 +107,34 @@ The failing items:
    fail removal/shift/slow_1p08V_125C: -0.42421 ns (at least 0), rst_n to u_reset_compute.stage1$_DFF_PN0_/RESET_B; 2 of 5575 endpoints miss, by 0.8479 ns in all
    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_window_1.u_memory.u_macro/A_DOUT[57] 66.4 fF (at most 64)
 
+DRC found 2,702 markers in seven rules, every one along an SRAM edge:
+
+::
+
+   fail rule/M1.b: 1036 of '5.16. M1.b: Min. Metal1 space or notch: 0.18μm.' at (1388.28, 193.03) ...
+   fail rule/NW.b1: 542 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (1572.41, 191.91) ...
+   fail rule/NBL.c: 20 of '5.3.NBL.c : Min. PWell width between nBuLay regions (different net) is 3.2 um' at (1063.48, 302.64) ...
+
+The floorplan had cut the rows at the macros with no halo, so cells abutted the
+SRAMs' own edge geometry: the bottom edge of the upper row lies at y = 193 um
+and its inner side edges at x = 794.6 and 1,063.5 um. The rows now stop 5 um
+short of every macro edge, which clears the 3.2 um nBuLay rule with margin.
+The fix has been placed (run P5 in README.rst, with the RTL of F1: placed
+slack +0.04 ns, 158 nets across the passage, the floorplan check passes) but
+not routed or checked by DRC.
+
 The window sums are the one functional setup miss. The update adds the new
 field and subtracts the old one in 24 bits in one cycle, and synthesis maps
 it to a ripple of about 6.4 ns. The lower-row window in the channel between
-the SRAM rows is worst. The fix for the next pass is in the RTL: register the
-16-bit difference of the two fields a cycle ahead, so that the update is a
-single 24-bit add. The latency has about 36 cycles to spare at k = 7.
+the SRAM rows is worst. One change was tried after F1 and not
+kept: registering the 17-bit difference of the two fields a cycle ahead, so
+that the update is a single 24-bit add. The bench passed on it, but placement
+and global route (run P4) moved the miss to the new register, whose inputs
+come from the 64 capture flip-flops spread along the 784 um SRAM edge, and
+read -2.05 ns at global route against -1.87 ns for F1 before repair. The next
+attempt should keep the field select a cycle ahead as it is and split the
+24-bit add into two 12-bit halves over two update cycles, or move the running
+sums next to the capture flip-flops.
 
 The shift-mode removal miss is on the compute reset synchronizer's first
 stage. In scan mode rst_n reaches it through the bypass faster than the clock

@@ -9,11 +9,12 @@ combiner. It is one flat hard macro in IHP SG13G2 with four 256x64 SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The design runs from RTL to a routed GDS, and the
-full sign-off has been run on it. What failed stands in `signoff/pending`
-with its figure, and the README's table says which targets are open. The RTL
-is not frozen yet, because the window's running-sum update still misses setup
-after routing.
+**Status: not signed off.** The design runs from RTL to a routed GDS, and
+every sign-off check has been run on it, in four parts side by side rather
+than in one run. What failed stands in `signoff/pending` with its figure and
+cause, and the table below says which targets are open. The RTL is not frozen
+and the outline is not fixed yet, because the window's running-sum update
+still misses setup after routing.
 
 ## Targets and results
 
@@ -35,6 +36,8 @@ pass at LAGS = 1 (runs/full_pass.rst), on commit e690d57.
 | Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | function run on e690d57 | open |
 | Coverage | 90% of lines and branches | 100% and 98.2% | function run on e690d57 | met |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | F1 | met |
+| DRC | no marker | 2,702 markers along the SRAM edges; rows now cut with a 5 um halo, not yet routed | F1 | open |
+| LVS | clean | clean | F1 | met |
 
 ## Repository
 
