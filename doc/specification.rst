@@ -407,7 +407,7 @@ Test
 ----
 
 Every flip-flop is a scan flip-flop, in 16 chains: chains 0 to 14 on ``clk``,
-balanced to within one flip-flop and at most 350 long (about 335 at LAGS = 1),
+balanced to within one flip-flop and at most 350 long (343 or 344 at LAGS = 1),
 and chain 15 on ``hclk``, which holds the register block's flip-flops. Scan is inserted in the
 flow, and the scan ports are declared in the RTL with ``scan_out`` tied low
 there. The clock gates are ``sg13g2_slgcp_1`` with the test enable on
