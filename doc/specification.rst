@@ -285,6 +285,12 @@ on, the word written W segments earlier is read before the write and
 subtracted. No unwritten word is ever read. The sums cannot overflow, since
 256 words of 16 bits fit in 24 bits.
 
+One adder updates the four sums in turn, one field a cycle. Each update takes
+the sum, the new field and the inverted old field through a carry-save row,
+with the subtraction's +1 in the free low carry bit, and adds the two results
+with a carry select at bit 12. A plain 24-bit add and subtract in one cycle
+rippled through 26 carry stages and was the slowest path of run F1.
+
 The window is full when it holds W words. A restart empties it.
 
 Estimator
@@ -479,6 +485,8 @@ Budgets
    * - average loop
      - one carry-save row and a prefix adder in 6.93 ns
        (7.14 ns less 0.21 ns of uncertainty)
+   * - running-sum update
+     - one carry-save row, a 12-bit add and a select in 6.93 ns
    * - SRAM read to capture flip-flop
      - about 1.07 ns left after the 5.25 ns clock-to-output, derate, setup
        and uncertainty

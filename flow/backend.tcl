@@ -73,6 +73,22 @@ proc remove_rebuffer_chains {{shortest 4}} {
     return [llength $chained]
 }
 
+# setup repair
+# One round of repair_timing, and a second one if rebuffer chains had to be taken out after the first, with
+# the parasitics estimated again in between by the caller's command. Chains that the second round strings
+# again are taken out too and left unrepaired: in run F1 such a chain of 21 buffers added 2.3 ns to the
+# worst path of the routed database.
+proc repair_setup {margin estimate} {
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization 70 -verbose
+    if {[remove_rebuffer_chains] > 0} {
+        {*}$estimate
+        repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization 70 -verbose
+        if {[remove_rebuffer_chains] > 0} {
+            {*}$estimate
+        }
+    }
+}
+
 # parasitics at both corners
 # The flow's IHP rules are nominal only. Sign-off takes the slow corner's capacitance 12% above them and the
 # fast corner's 12% below, so each corner gets an extraction of its own, scaled alike, and reads only its own.

@@ -142,6 +142,40 @@ foreach net [$block getNets] {
     puts "clock net [$net getName]: [llength $far] far registers behind a leaf buffer"
 }
 
+# reset into the synchronizers
+# In scan shift the synchronizers pass rst_n straight through, and the port then reached the first two
+# stages of the compute reset synchronizer well inside the clock insertion delay: removal missed by 0.42 ns
+# at the slow corner and 0.21 ns at the fast one in run F1, and hold repair does not mend removal. Two delay
+# cells on the reset branch of each synchronizer that rst_n clears add about 1.2 ns at the slow corner and
+# 0.5 ns at the fast one. In functional mode these branches keep the 7.14 ns bound that the constraints give
+# rst_n, which had about 1.7 ns to spare in F1.
+foreach synchronizer {u_reset_compute u_reset_compute_fabric} {
+    set reset_pins {}
+    foreach stage {stage1 stage2} {
+        foreach inst [$block getInsts] {
+            if {[string match "$synchronizer.$stage\$*" [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
+                lappend reset_pins [$inst findITerm RESET_B]
+            }
+        }
+    }
+    if {[llength $reset_pins] != 2 || [[[lindex $reset_pins 0] getNet] getName] ne [[[lindex $reset_pins 1] getNet] getName]} {
+        error "reset delay: expected the two stages of $synchronizer on one reset net"
+    }
+    foreach delay {0 1} {
+        set net [[lindex $reset_pins 0] getNet]
+        set pins {}
+        foreach iterm $reset_pins {
+            lappend pins [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/RESET_B]
+        }
+        lassign [[lindex $reset_pins 0] getAvgXY] found x y
+        insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_dlygate4sd3_1 \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name reset_delay_${synchronizer}_$delay -net_name reset_delayed_${synchronizer}_$delay
+        [[[[lindex $reset_pins 0] getNet] getFirstOutput] getInst] setDoNotTouch 1
+    }
+    puts "reset delay: two delay cells ahead of the stages of $synchronizer"
+}
+
 # tree figures before repair
 estimate_parasitics -placement
 report_clock_skew > $reports/skew_before_repair.rpt
@@ -160,11 +194,7 @@ report_figures "cts propagated"
 # port to every hclk register's scan mux against clk, which neither mode has. The margin of 0.1 ns is kept
 # because global routing reads setup worse than placement does.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -verbose
-if {[remove_rebuffer_chains] > 0} {
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -verbose
-}
+repair_setup 0.1 {estimate_parasitics -placement}
 
 # hold repair at both corners
 # The enable is freed here, so that the shift paths from each flip-flop to the next one's scan input get

@@ -44,11 +44,14 @@ global_route -start_incremental
 
 # Antenna diodes count as loads against Liberty's fanout limit of 8, which sign-off leaves them out of, and
 # repair_design then splits their nets with slow buffers. They leave their nets while it runs, and those
-# nets are routed again.
+# nets are routed again. Nets that an SRAM drives keep theirs, since the read data pins' capacitance limit
+# binds there and the diode counts towards it (one pin 2.4 fF over in run F1); those nets have one load.
 set diodes {}
 foreach inst [$block getInsts] {
     set pin [$inst findITerm A]
     if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [$pin getNet] eq "NULL"} continue
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} continue
     lappend diodes [list $pin [[$pin getNet] getName]]
     $pin disconnect
 }
@@ -59,7 +62,7 @@ foreach diode $diodes {
     $pin connect [$block findNet $name]
     dict set diode_nets $name 1
 }
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 70 -verbose
+repair_setup 0.02 {}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03 -max_utilization 70 -verbose
 set_case_analysis 0 [get_ports scan_en]

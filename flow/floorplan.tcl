@@ -16,12 +16,11 @@ proc um {value} { return [expr {round($value * $::dbu)}] }
 remove_buffers
 
 # outline
-# The core holds the standard cells and the four SRAMs at 54% once the clock tree is built. The cells are
-# counted from the synthesized netlist and grown by 27%: scan flip-flops add 11.7% and placement repair,
-# port buffers and ties 9.6% (both measured at placement with LAGS = 3), and the tree and hold repair are
-# allowed about 5% more.
+# Frozen at RTL freeze: the core holds the routed standard-cell area of run F1 (834,276 um2 of cells
+# without the memories, filler or decap, from its finish stage) and the four SRAMs at 54%. The area that
+# the synthesized netlist gives is still printed, for comparison with the frozen figure.
 set utilization 0.54
-set growth 1.27
+set routed_cell_area 834276.0
 set cell_area 0.0
 set sram_area 0.0
 set srams {}
@@ -38,8 +37,9 @@ foreach inst [$block getInsts] {
 if {[llength $srams] != 4} {
     error "expected four $sram instances, found [llength $srams]"
 }
-puts [format "synthesized: %d logic cells and %.0f um2 without buffers" [expr {[llength [$block getInsts]] - 4}] $cell_area]
-set core_area [expr {($cell_area * $growth + $sram_area) / $utilization}]
+puts [format "synthesized: %d logic cells and %.0f um2 without buffers; the frozen routed area is %.2f times that" \
+    [expr {[llength [$block getInsts]] - 4}] $cell_area [expr {$routed_cell_area / $cell_area}]]
+set core_area [expr {($routed_cell_area + $sram_area) / $utilization}]
 
 # The die is 3:2, with margins on the site and row grids, and the core is never narrower than two SRAMs
 # and the passage.
@@ -70,10 +70,10 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-puts [format "outline: cells %.0f um2, grown %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
-    $cell_area [expr {$cell_area * $growth}] $sram_area $die_width $die_height \
+puts [format "outline: routed cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um, utilization %.1f%%" \
+    $routed_cell_area $sram_area $die_width $die_height [expr {$die_width * $die_height}] \
     [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] \
-    [expr {100 * ($cell_area * $growth + $sram_area) / (($core_right - $core_left) * ($core_top - $core_bottom))}]]
+    [expr {100 * ($routed_cell_area + $sram_area) / (($core_right - $core_left) * ($core_top - $core_bottom))}]]
 
 # tracks on the cells' grid
 make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42

@@ -17,6 +17,46 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# antenna diodes at the memories
+# The SRAM's abstract has no antenna values, so a net across its edge can break the antenna rule in the GDS
+# while check_antennas passes. Each memory input driven by logic gets a diode beside its pin, and each gate
+# that a memory output drives gets one beside it; the legalizer then moves them onto the rows. Tie nets
+# have a diffusion at the tie cell, and the clock pin's leaf stays within the fanout limit of 8.
+set dbu [$block getDefUnits]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+proc add_diode {net x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] $::diode_master "memory_diode_$::diode_count"]
+    incr ::diode_count
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} continue
+    set top [[$inst getBBox] yMax]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+        if {[$iterm isInputSignal]} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] found x y
+            add_diode $net $x [expr {$top + round(12 * $dbu)}]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {$load eq $iterm || ![$load isInputSignal]} continue
+                lassign [[$load getInst] getLocation] x y
+                add_diode $net $x $y
+            }
+        }
+    }
+}
+detailed_placement
+check_placement -verbose
+global_connect
+puts "route: $diode_count antenna diodes at the memory pins"
+
 # global route
 # An overflow stops the stage here, with the database and the congestion report kept for inspection.
 pin_access
@@ -35,7 +75,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70 -verbose
+repair_setup 0.05 {estimate_parasitics -global_routing}
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05 -max_utilization 70 -verbose

@@ -129,11 +129,23 @@ module window (
     // running sums, one field per cycle through a single adder while the sums rotate
     // the update starts in the write cycle and runs on for three more cycles, and the full flag
     // changes at the first of them, so the subtraction uses the value latched with the read
+    // The three operands are first reduced to two by a carry-save stage, with the subtraction's +1 in the free
+    // low carry bit, and the two are added with a carry select at bit 12, which halves the ripple that the
+    // single 24-bit add gave (26 carry stages, the slowest path of the block at the slow corner).
     reg  [95:0] sums;
     reg         subtract;
     reg  [15:0] removed;
     wire [15:0] added = write_data[63:48];
-    wire [23:0] updated = sums[95:72] + {{8{added[15]}}, added} - {{8{removed[15]}}, removed};
+    wire [23:0] operand_sum = sums[95:72];
+    wire [23:0] operand_added = {{8{added[15]}}, added};
+    wire [23:0] operand_removed = ~{{8{removed[15]}}, removed};
+    wire [23:0] partial_sum = operand_sum ^ operand_added ^ operand_removed;
+    wire [23:0] partial_carry = {(operand_sum[22:0] & operand_added[22:0]) | (operand_sum[22:0] & operand_removed[22:0])
+                                 | (operand_added[22:0] & operand_removed[22:0]), 1'b1};
+    wire [12:0] low_half = {1'b0, partial_sum[11:0]} + {1'b0, partial_carry[11:0]};
+    wire [11:0] high_half = partial_sum[23:12] + partial_carry[23:12];
+    wire [11:0] high_half_carried = partial_sum[23:12] + partial_carry[23:12] + 12'd1;
+    wire [23:0] updated = {low_half[12] ? high_half_carried : high_half, low_half[11:0]};
     wire        sum_clk;
 
     // the field to subtract is selected a cycle ahead, so the update itself has no field select
