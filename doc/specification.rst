@@ -438,8 +438,8 @@ Floorplan
 
 The die is a 3:2 rectangle, wider than tall, with the core at 54% utilization
 (standard cells without filler or decap, plus the SRAMs, over the core area).
-Until RTL freeze the outline is sized from the current cell area. At RTL
-freeze it is fixed from the routed area of the first full pass.
+The outline was sized from the cell area until RTL freeze, and is now fixed
+from the routed area of the first full pass.
 
 The SRAMs sit in two rows of two along the south edge, mirrored so that their
 pins face north, each flush with the core's west or east edge. The upper row's
@@ -451,15 +451,15 @@ At 3:2 and 54% that needs at least 585,000 um2 of standard cells. Below that,
 the core keeps the smallest 3:2 outline that holds the rows, and utilization is
 listed as a miss.
 
-Until the outline is frozen, the floorplan stage sizes it from the synthesized
-cell area A without ABC's buffers. Scan, port buffers, repair and the clock
-tree were measured to add about 27% at placement and after the tree, so the
-core area is (1.27 A + 372,722) / 0.54 um2, where 372,722 um2 is the four
-SRAMs at 784.48 x 118.78 um. The die is 1.5 times as wide as it is tall,
-with margins of 10.08 um to the core at the west and east edges and 11.34 um
-at the north and south edges, on the site and row grid. With A = 657,257 um2 at LAGS = 1 this gives a core of 1,838 x 1,213 um
-and a die of 1,859 x 1,239 um, so the passage between the upper SRAMs is
-about 270 um wide.
+The outline is frozen at RTL freeze from the first full pass, F1. Its routed
+standard cells, without filler or decap, took 834,276 um2, which is 1.27 times
+the synthesized cell area without ABC's buffers. The core area is therefore
+(834,276 + 372,722) / 0.54 = 2,235,181 um2, where 372,722 um2 is the four SRAMs
+at 784.48 x 118.78 um. The die is 1.5 times as wide as it is tall, with
+margins of 10.08 um to the core at the west and east edges and 11.34 um at the
+north and south edges, on the site and row grid. This gives a die of
+1,858.56 x 1,239.00 um (2,302,756 um2) and a core of 1,838.40 x 1,213.38 um,
+so the passage between the upper SRAMs is about 270 um wide.
 
 Sample capture, fine delays and modulation removal fill the west third above
 the SRAMs, beside the ``fe_sample`` pins on the west edge. The correlators and
