@@ -2,7 +2,8 @@ PYTHON ?= /usr/bin/python3
 LAGS ?= 1
 CONFIG := signoff/mendoza_ace.toml
 
-.PHONY: all check cases check-cases prove four-state bench early clean pin-order loop-report signoff
+.PHONY: all check cases check-cases prove four-state bench early clean pin-order loop-report signoff \
+	antenna-strict antenna-selftest
 
 all: place
 
@@ -42,9 +43,24 @@ loop-report: $(FINISH_STAMP)
 	$(OPENROAD) scripts/loop_report.tcl > build/logs/loop_report.log 2>&1; \
 		status=$$?; grep '^loops' build/logs/loop_report.log; exit $$status
 
+# strict antenna check of the GDS (about 12 minutes), and its run on a layout built to fail it
+antenna-strict: $(FINISH_STAMP)
+	bash scripts/antenna_strict.sh build/final/mendoza_ace.gds mendoza_ace build/antenna
+
+antenna-selftest:
+	mkdir -p build/antenna_bad
+	klayout -zz -rd out=build/antenna_bad/bad.gds -r scripts/antenna_bad_gds.py
+	bash scripts/antenna_strict.sh build/antenna_bad/bad.gds antenna_bad build/antenna_bad \
+		> build/antenna_bad/result.txt || true
+	cat build/antenna_bad/result.txt
+	if grep -q '^FAIL antenna_strict: [1-9][0-9]* markers' build/antenna_bad/result.txt; then \
+		echo "PASS antenna_selftest: the check found the markers of a layout built to fail it"; \
+	else echo "FAIL antenna_selftest: the check did not find the markers of a layout built to fail it"; exit 1; fi
+
 # the whole sign-off: the command on the final database, then the project's own scripts
 signoff: $(FINISH_STAMP) $(VIEWS_STAMP)
 	status=0; \
 	signoff run $(CONFIG) -j 8 || status=1; \
-	$(MAKE) -k scan-shift four-state check-floorplan clock-report loop-report pin-order || status=1; \
+	$(MAKE) -k scan-shift four-state check-floorplan clock-report loop-report pin-order antenna-selftest \
+		antenna-strict || status=1; \
 	exit $$status

@@ -43,6 +43,7 @@ step vectors make -s check-cases
 step proof make -s prove
 step function signoff_step function run $config --only lock,design,bench,coverage,mutants -j $jobs --out build/signoff/function
 step four-state make -s four-state
+step antenna-selftest make -s antenna-selftest
 step flow make -s ci-flow
 step early signoff_step early run $config --early build/place/mendoza_ace.odb -j $jobs
 
