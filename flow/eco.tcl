@@ -18,24 +18,50 @@ read_spef -corner fast build/route/mendoza_ace_fast.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.rpt
 report_figures "eco start"
 
+# supplies of the cells held against repair
+# global_connect skips cells marked dont_touch (ODB-0383), so the reset delay cells of the tree stage had
+# their supply pins on no net in run F2, which failed the grid and IR checks. They are released for one
+# global_connect and held again.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend held $inst
+        $inst setDoNotTouch 0
+    }
+}
+global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "eco: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        }
+    }
+}
+puts "eco: supplies of [llength $held] held cells connected"
+
 # the database before the edits
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+        lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+            [$inst getOrient]]
     }
     return [lsort $pins]
 }
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+proc take_snapshot {} {
+    set ::masters {}
+    foreach inst [$::block getInsts] {
+        dict set ::masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set ::before {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        dict set ::before [$net getName] [net_pins $net]
+    }
 }
-set before {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before [$net getName] [net_pins $net]
-}
+take_snapshot
 
 # repair
 # Slew and capacitance first, with 20% in hand for the limits that the SRAM pins set, then setup with scan_en
@@ -55,6 +81,64 @@ foreach inst [$block getInsts] {
     lappend diodes [list $pin [[$pin getNet] getName]]
     $pin disconnect
 }
+
+# Clock pins with a slow edge get a leaf buffer beside them. Sign-off holds clock pins to 150 ps at the
+# typical corner, and one register 368 um from its upper-level tree buffer read 170 ps there and 234 ps at
+# the slow corner in run F2, so a slow-corner slew above 190 ps (about 140 ps typical) is mended.
+set dbu [$block getDefUnits]
+set slow_clock_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm Q] eq "NULL"} continue
+        set pin [get_pins [[$iterm getInst] getName]/CLK]
+        if {[get_property $pin slew_max] <= 0.190} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend slow_clock_pins [list [$net getName] $pin $x $y]
+    }
+}
+set clock_fixes 0
+foreach slow $slow_clock_pins {
+    lassign $slow net_name pin x y
+    insert_buffer -net $net_name -load_pins $pin -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4.0}]] \
+        -buffer_name clkeco_$clock_fixes -net_name clkeco_net_$clock_fixes
+    incr clock_fixes
+}
+puts "eco: $clock_fixes clock pins behind a leaf buffer of their own"
+
+# An SRAM read data net whose farthest load lies over 150 um from the pin gets a buffer beside the pin.
+# Such nets came to 64 to 68 fF against the view's 64 fF after routing in F1 and F2 (228 um for the
+# worst), and repair_design does not buffer nets that a macro drives.
+set far_read_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set farthest 0
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load eq $iterm} continue
+            lassign [$load getAvgXY] found x y
+            set farthest [expr {max($farthest, abs($x - $pin_x) + abs($y - $pin_y))}]
+            lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+        if {$farthest > 150 * $dbu} {
+            lappend far_read_nets [list [[$iterm getNet] getName] $loads $pin_x $pin_y]
+        }
+    }
+}
+set memory_fixes 0
+foreach far $far_read_nets {
+    lassign $far net_name loads pin_x pin_y
+    insert_buffer -net $net_name -load_pins $loads -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 12.0}]] \
+        -buffer_name memeco_$memory_fixes -net_name memeco_net_$memory_fixes
+    incr memory_fixes
+}
+puts "eco: $memory_fixes SRAM read data nets buffered at the pin"
+
 repair_design -slew_margin 20 -cap_margin 20
 set diode_nets {}
 foreach diode $diodes {
@@ -78,64 +162,123 @@ read_sdc sdc/shift.sdc
 repair_timing -hold -hold_margin 0.03 -max_utilization 70 -verbose
 read_sdc sdc/func.sdc
 
-# new and resized cells only
-# Every other cell is locked while the new ones are legalized, so that nothing else moves.
-set edited 0
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+# legalization and routing of a round's edits
+# Every cell that the round left alone is locked while the new and resized ones are legalized, so that
+# nothing else moves. A net whose pins changed, moved or now belong to a resized cell loses its wires, so that the detailed router routes
+# it again in full, and the result is extracted again: the repairs worked on the earlier parasitics, with
+# none for the nets that they made. The database is written first, since extraction drops the router's
+# patches.
+proc route_round {round} {
+    set edited 0
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            incr edited
         }
-    } else {
-        incr edited
     }
-}
-puts "eco: $edited new or resized cells"
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+    puts "eco: round $round, $edited new or resized cells"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
 
-# wires of the touched nets
-# A net whose pins changed or moved loses its wires, so that the detailed router routes it again in full.
-set touched 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $diode_nets $name] && [dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+    set touched 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $::diode_nets $name] && [dict exists $::before $name] && [dict get $::before $name] eq [net_pins $net]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+    global_route -end_incremental -congestion_report_file $::reports/congestion_$round.rpt
+    puts "eco: round $round, $touched nets rerouted"
+
+    set violations 0
+    set antennas [check_antennas -report_file $::reports/antenna.rpt]
+    if {$touched > 0} {
+        lassign [route_in_detail $::reports] violations antennas
+    }
+    puts "eco: round $round, $violations routing violations, $antennas antenna violations"
+    if {$violations > 0 || $antennas > 0} {
+        write_db build/eco/round_${round}_failed.odb
+        error "eco: $violations routing violations and $antennas antenna violations remain"
+    }
+    write_db build/eco/mendoza_ace.odb
+    extract_corners build/eco/mendoza_ace
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/electrical_$round.rpt
+}
+route_round 1
+
+# second round: drivers still over their limits
+# Capacitance and slew are read again on the fresh extraction, with the antenna diodes on their nets as
+# sign-off counts them. Each standard cell whose output is still over its limit is swapped for the next
+# larger drive of its kind, up to four times its drive; pins that no such swap can mend are listed.
+proc electrical_violators {report} {
+    set pins {}
+    set section ""
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+            set section $kind
+        } elseif {$section ne "fanout" && [regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $file
+    return [lsort -unique $pins]
+}
+proc larger_master {master} {
+    if {![regexp {^(sg13g2_\w+?)_(\d+)$} [$master getName] -> family drive]} {
+        return NULL
+    }
+    foreach step {2 4} {
+        set larger [[ord::get_db] findMaster ${family}_[expr {$drive * $step}]]
+        if {$larger ne "NULL"} {
+            return $larger
+        }
+    }
+    return NULL
+}
+set violators [electrical_violators $reports/electrical_1.rpt]
+set unmended {}
+take_snapshot
+set diode_nets {}
+global_route -start_incremental
+foreach pin $violators {
+    set name [string map {[ \\[ ] \\]} [file dirname $pin]]
+    set inst [$block findInst $name]
+    set larger [expr {$inst eq "NULL" || [[$inst getMaster] isBlock] ? "NULL" : [larger_master [$inst getMaster]]}]
+    if {$larger eq "NULL"} {
+        lappend unmended $pin
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr touched
+    $inst swapMaster $larger
 }
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-puts "eco: $touched nets rerouted"
-
-# detailed route of the edits
-set violations 0
-set antennas [check_antennas -report_file $reports/antenna.rpt]
-if {$touched > 0} {
-    lassign [route_in_detail $reports] violations antennas
+puts "eco: round 2, [expr {[llength $violators] - [llength $unmended]}] of [llength $violators] drivers over their limits upsized"
+if {[llength $unmended] > 0} {
+    puts "eco: round 2, not mended: [join $unmended {, }]"
 }
-puts "eco: $violations routing violations, $antennas antenna violations"
-write_db build/eco/mendoza_ace.odb
+if {[llength $violators] > [llength $unmended]} {
+    route_round 2
+} else {
+    global_route -end_incremental
+}
 
-# figures on fresh parasitics
-# The repairs worked on the routed database's parasitics, with none for the nets that they made, so the
-# result is extracted again. The database is written first, since extraction drops the router's patches.
-extract_corners build/eco/mendoza_ace
+# closing figures
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
     -format full_clock_expanded > $reports/setup_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 report_figures eco
-if {$violations > 0 || $antennas > 0} {
-    error "eco: $violations routing violations and $antennas antenna violations remain"
-}
