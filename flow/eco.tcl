@@ -109,7 +109,7 @@ puts "eco: $clock_fixes clock pins behind a leaf buffer of their own"
 
 # An SRAM read data net whose farthest load lies over 150 um from the pin gets a buffer beside the pin.
 # Such nets came to 64 to 68 fF against the view's 64 fF after routing in F1 and F2 (228 um for the
-# worst), and repair_design does not buffer nets that a macro drives.
+# worst): the repair_design runs of the tree and route stages left them over that limit in both runs.
 set far_read_nets {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram} continue
