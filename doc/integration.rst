@@ -81,11 +81,10 @@ Power
 -----
 
 The static IR-drop limit of 3% of 1.2 V is shared between the macro and the
-chip, because their drops add. The macro's own drop, measured from its
-TopMetal1 pins at the workload's power of 62.6 mW, was 4.2 mV (0.35%) in the
-first full pass, so the chip's grid must keep its drop to the TopMetal1 pins
-within about 31 mV (2.6%). The macro's share is budgeted at 0.5% to leave
-room for later passes.
+chip, because their drops add. The macro's share is 0.5% (6 mV), which leaves
+the chip's grid 2.5% (30 mV) down to the macro's TopMetal1 pins. The macro's
+own drop from those pins at the workload's power of 62.52 mW was 1.78 mV
+(0.15%) on VDD in run F3 (runs/second_pass.rst).
 
 Test
 ----

@@ -82,7 +82,51 @@ counts cells and SRAMs over the core.
      - not run
      - not recorded
      - full_pass.rst
+   * - P6
+     - 4e1a46c with the lower windows' sums preset in the channel, not landed
+     - placement, trial global route
+     - +0.11 placed, -2.12 routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - second_pass.rst
+   * - F2
+     - 4e1a46c
+     - GDS and sign-off
+     - +0.080
+     - 0.00
+     - +0.027
+     - 0
+     - 0 markers
+     - 835,636
+     - second_pass.rst
+   * - F2e
+     - 2248b13, ECO again on F2's routed database
+     - GDS and sign-off
+     - +0.080
+     - 0.00
+     - +0.027
+     - 0
+     - 0 router violations, sign-off DRC report lost
+     - 836,320
+     - second_pass.rst
+   * - F3
+     - a2ba281, make signoff from an empty build folder
+     - GDS and sign-off
+     - +0.080
+     - 0.00
+     - +0.027
+     - 0
+     - 0 markers
+     - 836,320
+     - second_pass.rst
 
 From F1 on, the slack is from sign-off on extracted parasitics with
 propagated clocks, and the hold figure is the worst of every mode and corner.
 Cell counts per LAGS value are in lags_choice.rst.
+
+signoff.csv holds the main figures that ``signoff run
+signoff/mendoza_ace.toml --record`` wrote on run F2e. The sign-off of F3 found
+its own figures within the 2% that the record check allows.

@@ -9,35 +9,52 @@ combiner. It is one flat hard macro in IHP SG13G2 with four 256x64 SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The design runs from RTL to a routed GDS, and
-every sign-off check has been run on it, in four parts side by side rather
-than in one run. What failed stands in `signoff/pending` with its figure and
-cause, and the table below says which targets are open. The RTL is not frozen
-and the outline is not fixed yet, because the window's running-sum update
-still misses setup after routing.
+**Status: not signed off.** `make signoff` rebuilds the design from an
+empty build folder to a routed GDS and runs the whole sign-off and the
+project's own scripts (run F3, commit a2ba281, runs/second_pass.rst). Every
+sign-off check passes except the mutant draw, so the verdict is SIGNOFF OPEN,
+not PASS. The project's own scripts all pass. `signoff/pending` lists two
+open items with their figures and causes: 24 of 30 mutants caught where 26
+are needed, and the locked cell limit, which is twice the specification's
+figure.
+
+**RTL freeze.** The RTL is frozen at commit 4e1a46c, whose last change (the
+window's carry-select running-sum update) came from the worst path of run F1.
+From then on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message. The outline is frozen in the
+floorplan stage from F1's routed standard-cell area: die 1,858.56 x
+1,239.00 um (2,302,756 um2), core 1,838.40 x 1,213.38 um.
 
 ## Targets and results
 
-Figures name the run record in `runs/` that gave them. F1 is the first full
-pass at LAGS = 1 (runs/full_pass.rst), on commit e690d57.
+Figures name the run that gave them. F3 is `make signoff` on commit a2ba281
+at LAGS = 1, from an empty build folder (runs/second_pass.rst); its RTL is
+commit 4e1a46c. F1 is the first full pass (runs/full_pass.rst). Slack is from
+sign-off on extracted parasitics with propagated clocks and 5% OCV.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput | 140 Msample/s per antenna | 140.06 | bench `test=workload` | met |
-| Estimate latency | at most 2^k cycles | 71.9% of 2^k (92 of 128 cycles at k = 7) | bench `test=workload` | met |
-| `clk` setup at the slow corner | 7.14 ns, 0.21 ns uncertainty, 5% OCV | -0.957 ns, 12 endpoints in one window's running sums | F1 | open |
-| `hclk` setup | 20 ns, 0.6 ns uncertainty | +2.82 ns worst among the hclk paths that sign-off reports (ahb_hrdata) | F1 | met |
-| Hold, functional | 50 ps uncertainty, slow and fast | +0.025 ns worst, at the fast corner | F1 | met |
-| Removal in scan shift | 50 ps uncertainty | -0.424 ns on the compute reset synchronizer | F1 | open |
-| Port skew | within the sign-off bound | 0.353 ns | F1 | met |
-| Cells | about 32,000 | 46,580 logic cells synthesized at LAGS = 1 | runs/lags_choice.rst | over |
-| Outline | 3:2 at 54% | die 1,858.08 x 1,238.58 um, utilization 54.1% | F1 | met, not frozen |
-| Static IR drop | 3% per rail | 0.35% (4.2 mV) at 62.6 mW | F1 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | function run on e690d57 | open |
-| Coverage | 90% of lines and branches | 100% and 98.2% | function run on e690d57 | met |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | F1 | met |
-| DRC | no marker | 2,702 markers along the SRAM edges; rows now cut with a 5 um halo, not yet routed | F1 | open |
-| LVS | clean | clean | F1 | met |
+| Throughput | 140 Msample/s per antenna | 140.06 | sign-off bench, F3 | met |
+| Estimate latency | at most 2^k cycles | 71.9% of 2^k (92 of 128 cycles at k = 7) | sign-off bench, F3 | met |
+| `clk` setup at the slow corner | 7.14 ns, 0.21 ns uncertainty, 5% OCV | +0.080 ns, from window 2's select over the shared sum bus into the data-aided CORDIC | F3 | met |
+| `hclk` setup | 20 ns, 0.6 ns uncertainty | no path misses (the worst of both clocks is the +0.080 ns above) | F3 | met |
+| Hold, both modes | 50 ps uncertainty, every corner | +0.027 ns worst, at the fast corner in both modes | F3 | met |
+| Removal in scan shift | 50 ps uncertainty | +0.038 ns worst, at the fast corner (-0.424 ns in F1) | F3 | met |
+| Clock slew | 150 ps at the typical corner | 128.8 ps worst | F3 | met |
+| Port skew | 0.5 ns on `clk`, 0.6 ns on `hclk`, functional | 0.168 ns and 0.171 ns at the slow corner | F3 | met |
+| Cells | about 32,000 | 46,519 logic cells synthesized at LAGS = 1, buffers and ties aside | F3 sign-off | over |
+| Outline | 3:2 at 54% | die 1,858.56 x 1,239.00 um, utilization 54.2% (cells 836,320 um2 and SRAMs 372,722 um2 over a core of 2,230,678 um2) | F3 | met, frozen |
+| Static IR drop | 3% per rail | 0.148% (1.78 mV) on VDD and 0.056% on VSS, fed from the TopMetal1 pins | F3 | met |
+| Power, workload | no target | 62.52 mW at the typical corner, without glitch power | F3 | measured |
+| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | F3 sign-off | open |
+| Coverage | 90% of lines and branches | 100% of lines (742), 98.2% of branches (327 of 333) | F3 sign-off | met |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | F3 | met |
+| DRC | no marker | 0 markers in 862 KLayout rules, SRAMs as black boxes, density not checked | F3 | met |
+| LVS | clean | clean, 153,180 instances and 279 ports compared | F3 | met |
+
+The design is one flat level with no hardened block inside it, so there is
+no flat-timing script: the sign-off's own timing already reads the whole
+design at once.
 
 ## Repository
 
@@ -70,9 +87,10 @@ The test command, which CI runs:
     make check
 
 It checks the lock, the vectors against the model, the loop proof, the bench
-with coverage and mutants, the four-state simulation, and the flow through
-placement with the early sign-off and the floorplan and scan check. It ends
-with a count of passed and failed steps and takes about 12 minutes.
+with coverage and mutants, the four-state simulation, the strict antenna
+check on a layout built to fail it, and the flow through placement with the
+early sign-off and the floorplan and scan check. It ends with a count of
+passed and failed steps and takes about 12 minutes.
 
 | Target | Result |
 |---|---|
@@ -81,6 +99,7 @@ with a count of passed and failed steps and takes about 12 minutes.
 | `make place` | synthesis, floorplan, scan, grid and placement |
 | `make finish` | clock tree, routing, ECO, fill, GDS, netlist and parasitics |
 | `make views` | LEF abstract and Liberty views at the slow and fast corners |
-| `make signoff` | everything above, the full sign-off, and the project's own scripts |
+| `make signoff` | everything above, the full sign-off, and the project's own scripts: scan shift simulation, four-state simulation, floorplan and scan check, clock trees, per-loop slack, pin order and the strict antenna check |
+| `make antenna-strict` | the kit's antenna deck made stricter at run time, on the final GDS (about 12 minutes) |
 
 The build folder `build/` is made by the first target that needs it.
