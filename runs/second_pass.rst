@@ -217,10 +217,19 @@ mutant draw open (runs/f3_signoff.txt):
      - 62.52
 
 The ECO's last timing lines in build/logs/eco.log read -9.243 ns at the slow
-corner. They are taken after the shift constraints and then the functional
-ones have been read again for the scan-mode repair, and they do not match
-the extracted timing of finish (0.000 ns) or of the sign-off (+0.080 ns).
-They are not used for any figure, and the cause was not looked into.
+corner, against 0.000 ns in finish and +0.080 ns in the sign-off. They come
+after the scan-mode hold repair, which reads the shift constraints and then
+the functional ones again. The shift constraints add an input delay on
+``ahb_hresetn`` against ``clk`` with ``-add_delay``, which the second reading
+does not take away, so the recovery paths from ``ahb_hresetn`` into the
+register block read -9.22 ns. A probe that loaded the ECO database, read
+both files in the ECO's order and reported the worst path showed exactly
+that path (+0.275 ns before the shift constraints with placement parasitics,
+-9.216 ns after). Nothing is repaired after that point and finish reads the
+database afresh, so only these report lines are wrong. Taking the extra
+input delays away with ``unset_input_delay`` stops with an error, because
+they are set with a reference pin, which OpenSTA can neither replace nor
+unset. The lines were left as they are in this pass.
 
 The project's own scripts on F3
 -------------------------------
