@@ -102,7 +102,11 @@ foreach net [$block getNets] {
         set sum_y 0
         foreach load $members {
             lassign $load inst mterm x y
-            lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/[$mterm getName]]
+            set pin [get_pins -quiet [$inst getName]/[$mterm getName]]
+            if {$pin eq ""} {
+                error "clock split: [$inst getName]/[$mterm getName] not found"
+            }
+            lappend pins $pin
             incr sum_x $x
             incr sum_y $y
         }
@@ -130,7 +134,11 @@ foreach net [$block getNets] {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm Q] eq "NULL"} continue
         lassign [$iterm getAvgXY] found x y
         if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-            lappend far [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/CLK]
+            set pin [get_pins -quiet [[$iterm getInst] getName]/CLK]
+            if {$pin eq ""} {
+                error "far registers: [[$iterm getInst] getName]/CLK not found"
+            }
+            lappend far $pin
             incr sum_x $x
             incr sum_y $y
         }
