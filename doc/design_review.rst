@@ -115,7 +115,7 @@ Findings
        and the readout is computed beside the averages.
      - The crossing count from the placed netlist: 165 to 182 nets across a
        passage of about 270 um in the placement runs (runs/placement.rst),
-       142 in runs F2 and F3 (runs/second_pass.rst), with no global-route
+       142 in runs F2 to F5 (runs/second_pass.rst), with no global-route
        overflow.
    * - R11
      - The planned loop was 6.7 ns derated with an ideal prefix adder and
@@ -125,7 +125,7 @@ Findings
        adder, with saturation beside it, and the equality is proved.
      - ``make prove`` for every k and both widths passes. After routing and
        extraction every loop meets setup at the slow corner, the worst by
-       0.453 ns (runs/final_loops.rpt, run F3).
+       0.426 ns (runs/final_loops.rpt, run F5).
    * - S1
      - BPSK with the reference at a carrier phase of 90 degrees: the sign of I
        of the sum carries no data, so the data-aided averages fall to about
@@ -155,8 +155,8 @@ Minor findings
    * - SRAM input hold is about 1.0 ns at the slow corner and 0.4 ns at the
        fast one.
      - About 560 delay cells are budgeted at the SRAM inputs.
-     - Hold at every corner in both modes: met in run F3, worst hold
-       +0.027 ns.
+     - Hold at every corner in both modes: met in run F5, worst hold
+       +0.024 ns.
    * - The k select was at risk of being treated as static.
      - It is timed as any other path, with no exception.
      - The SDC holds no exception on it.

@@ -83,8 +83,8 @@ Power
 The static IR-drop limit of 3% of 1.2 V is shared between the macro and the
 chip, because their drops add. The macro's share is 0.5% (6 mV), which leaves
 the chip's grid 2.5% (30 mV) down to the macro's TopMetal1 pins. The macro's
-own drop from those pins at the workload's power of 62.52 mW was 1.78 mV
-(0.15%) on VDD in run F3 (runs/second_pass.rst).
+own drop from those pins at the workload's power of 62.56 mW was 1.78 mV
+(0.15%) on VDD in run F5 (runs/second_pass.rst).
 
 Test
 ----

@@ -122,11 +122,30 @@ counts cells and SRAMs over the core.
      - 0 markers
      - 836,320
      - second_pass.rst
+   * - F4
+     - 2d0957f's clock tree fix on F3's placed database, own build folder
+     - GDS and sign-off
+     - +0.121
+     - 0.00
+     - +0.024
+     - 0
+     - 0 markers
+     - 837,070
+     - second_pass.rst
+   * - F5
+     - 2d0957f, make signoff from an empty build folder
+     - GDS and sign-off
+     - +0.121
+     - 0.00
+     - +0.024
+     - 0
+     - 0 markers
+     - 837,070
+     - second_pass.rst
 
 From F1 on, the slack is from sign-off on extracted parasitics with
 propagated clocks, and the hold figure is the worst of every mode and corner.
 Cell counts per LAGS value are in lags_choice.rst.
 
 signoff.csv holds the main figures that ``signoff run
-signoff/mendoza_ace.toml --record`` wrote on run F2e. The sign-off of F3 found
-its own figures within the 2% that the record check allows.
+signoff/mendoza_ace.toml --record`` wrote, renewed on run F5.

@@ -1,5 +1,5 @@
-Second full pass (F2) and RTL freeze
-====================================
+Second full pass (F2 to F5) and RTL freeze
+==========================================
 
 F2 took commit 4e1a46c at LAGS = 1 from synthesis to a routed GDS with
 ``make ci-flow cts route eco finish views``, with the frozen outline, and ran
@@ -237,8 +237,8 @@ The project's own scripts on F3
 All of them passed (runs/f3_own_scripts.txt): 16 chains flushed in the scan
 shift simulation of the routed netlist, no unknown control output in 954
 cycles of the four-state simulation, the floorplan and scan check, the clock
-trees, the per-loop slack (worst 0.453 ns, runs/final_loops.rpt), the pin
-order (277 pins, runs/pin_order.txt) and the strict antenna check (0 markers
+trees, the per-loop slack (worst 0.453 ns), the pin
+order (277 pins) and the strict antenna check (0 markers
 on the F3 GDS). The lines ``FAIL antenna_strict: 14 markers`` in that file
 belong to the self-test, whose layout is built to fail.
 
@@ -268,13 +268,89 @@ belong to the self-test, whose layout is built to fail.
      - 0.171
 
 Each SRAM clock pin lies within 25 ps of the mean arrival at its capture
-flip-flops (runs/final_clocks.rpt).
+flip-flops (runs/f3_own_scripts.txt).
 
-Open after F3
+Clock tree fix (F4 and F5)
+--------------------------
+
+F3's tree log held 85 warnings of this kind:
+
+::
+
+   [WARNING STA-0363] pin 'u_register_block.u_result_sender.bus\\[11\\]$_DFF_PN0_/CLK' not found.
+
+The load split and the far-register steps of the tree stage escaped the
+brackets of instance names that the database already holds escaped, so every
+register with a bracketed name fell out of both steps, and the tree was built
+as if they were not there. The steps now pass the names as the database holds
+them and stop when a pin is not found (commit 2d0957f). F4 ran the fix from
+F3's placed database in a build folder of its own. F5 is ``make signoff`` on
+commit 2d0957f from an empty build folder, and gave the figures of F4 to the
+last digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F3
+     - F5
+   * - Cells after the tree
+     - 54,623
+     - 54,656
+   * - Detailed route, slow setup WNS / TNS (ns)
+     - -0.645 / -1.58
+     - -0.413 / -0.88
+   * - ECO: clock pins given a leaf buffer, cells edited in rounds 1 and 2
+     - 3, 87 and 1
+     - 2, 80 and 0
+   * - Final cells, cell area (um2)
+     - 55,402, 836,320
+     - 55,443, 837,070
+   * - Sign-off setup, func, slow corner (ns)
+     - +0.080
+     - +0.121
+   * - Hold, worst of both modes and every corner (ns)
+     - +0.027
+     - +0.024
+   * - Removal, shift, worst corner (ns)
+     - +0.038
+     - +0.052
+   * - Clock slew, typical corner (ps)
+     - 128.81
+     - 110.42
+   * - Port skew on ``clk`` and ``hclk``, slow corner (ns)
+     - 0.168, 0.171
+     - 0.182, 0.202
+   * - Tree buffers on ``clk`` and ``hclk``
+     - 1,431, 167
+     - 1,451, 176
+   * - Worst averaging loop (ns)
+     - 0.453
+     - 0.426
+   * - Static IR drop, VDD
+     - 0.148%
+     - 0.149%
+   * - Workload power (mW)
+     - 62.52
+     - 62.56
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+
+F5's verdict was again ``SIGNOFF OPEN`` with 29 checks passed and only the
+mutant draw open. Its worst items are in runs/f5_signoff.txt, and the
+project's own scripts, which all passed, in runs/f5_own_scripts.txt. The
+loop report, the clock report, the pin order and the layout picture in runs/
+are F5's. The worst setup path is now window 0's running-sum update
+(``u_window_0.removed[1]`` to ``u_window_0.sums[21]``), the path that the
+carry select shortened.
+
+Open after F5
 -------------
 
 - Mutants: 24 of 30 caught, 26 needed. The six survivors and why no test at
   the ports sees them are in signoff/pending.
 - The locked cell limit is twice the specification's figure (signoff/pending).
+- The ECO's closing timing lines are wrong, as described under F3.
 - The placed utilization that the floorplan check reads (51.7%) is on the
   placed database; the 54.2% of the table is on the routed one.

@@ -11,7 +11,7 @@ combiner. It is one flat hard macro in IHP SG13G2 with four 256x64 SRAMs.
 
 **Status: not signed off.** `make signoff` rebuilds the design from an
 empty build folder to a routed GDS and runs the whole sign-off and the
-project's own scripts (run F3, commit a2ba281, runs/second_pass.rst). Every
+project's own scripts (run F5, commit 2d0957f, runs/second_pass.rst). Every
 sign-off check passes except the mutant draw, so the verdict is SIGNOFF OPEN,
 not PASS. The project's own scripts all pass. `signoff/pending` lists two
 open items with their figures and causes: 24 of 30 mutants caught where 26
@@ -27,30 +27,30 @@ floorplan stage from F1's routed standard-cell area: die 1,858.56 x
 
 ## Targets and results
 
-Figures name the run that gave them. F3 is `make signoff` on commit a2ba281
+Figures name the run that gave them. F5 is `make signoff` on commit 2d0957f
 at LAGS = 1, from an empty build folder (runs/second_pass.rst); its RTL is
 commit 4e1a46c. F1 is the first full pass (runs/full_pass.rst). Slack is from
 sign-off on extracted parasitics with propagated clocks and 5% OCV.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput | 140 Msample/s per antenna | 140.06 | sign-off bench, F3 | met |
-| Estimate latency | at most 2^k cycles | 71.9% of 2^k (92 of 128 cycles at k = 7) | sign-off bench, F3 | met |
-| `clk` setup at the slow corner | 7.14 ns, 0.21 ns uncertainty, 5% OCV | +0.080 ns, from window 2's select over the shared sum bus into the data-aided CORDIC | F3 | met |
-| `hclk` setup | 20 ns, 0.6 ns uncertainty | no path misses (the worst of both clocks is the +0.080 ns above) | F3 | met |
-| Hold, both modes | 50 ps uncertainty, every corner | +0.027 ns worst, at the fast corner in both modes | F3 | met |
-| Removal in scan shift | 50 ps uncertainty | +0.038 ns worst, at the fast corner (-0.424 ns in F1) | F3 | met |
-| Clock slew | 150 ps at the typical corner | 128.8 ps worst | F3 | met |
-| Port skew | 0.5 ns on `clk`, 0.6 ns on `hclk`, functional | 0.168 ns and 0.171 ns at the slow corner | F3 | met |
-| Cells | about 32,000 | 46,519 logic cells synthesized at LAGS = 1, buffers and ties aside | F3 sign-off | over |
-| Outline | 3:2 at 54% | die 1,858.56 x 1,239.00 um, utilization 54.2% (cells 836,320 um2 and SRAMs 372,722 um2 over a core of 2,230,678 um2) | F3 | met, frozen |
-| Static IR drop | 3% per rail | 0.148% (1.78 mV) on VDD and 0.056% on VSS, fed from the TopMetal1 pins | F3 | met |
-| Power, workload | no target | 62.52 mW at the typical corner, without glitch power | F3 | measured |
-| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | F3 sign-off | open |
-| Coverage | 90% of lines and branches | 100% of lines (742), 98.2% of branches (327 of 333) | F3 sign-off | met |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | F3 | met |
-| DRC | no marker | 0 markers in 862 KLayout rules, SRAMs as black boxes, density not checked | F3 | met |
-| LVS | clean | clean, 153,180 instances and 279 ports compared | F3 | met |
+| Throughput | 140 Msample/s per antenna | 140.06 | sign-off bench, F5 | met |
+| Estimate latency | at most 2^k cycles | 71.9% of 2^k (92 of 128 cycles at k = 7) | sign-off bench, F5 | met |
+| `clk` setup at the slow corner | 7.14 ns, 0.21 ns uncertainty, 5% OCV | +0.121 ns, in window 0's running-sum update | F5 | met |
+| `hclk` setup | 20 ns, 0.6 ns uncertainty | no path misses (the worst of both clocks is the +0.121 ns above) | F5 | met |
+| Hold, both modes | 50 ps uncertainty, every corner | +0.024 ns worst, at the fast corner in both modes | F5 | met |
+| Removal in scan shift | 50 ps uncertainty | +0.052 ns worst, at the fast corner (-0.424 ns in F1) | F5 | met |
+| Clock slew | 150 ps at the typical corner | 110.4 ps worst | F5 | met |
+| Port skew | 0.5 ns on `clk`, 0.6 ns on `hclk`, functional | 0.182 ns and 0.202 ns at the slow corner | F5 | met |
+| Cells | about 32,000 | 46,519 logic cells synthesized at LAGS = 1, buffers and ties aside | F5 sign-off | over |
+| Outline | 3:2 at 54% | die 1,858.56 x 1,239.00 um, utilization 54.2% (cells 837,070 um2 and SRAMs 372,722 um2 over a core of 2,230,678 um2) | F5 | met, frozen |
+| Static IR drop | 3% per rail | 0.149% (1.78 mV) on VDD and 0.055% on VSS, fed from the TopMetal1 pins | F5 | met |
+| Power, workload | no target | 62.56 mW at the typical corner, without glitch power | F5 | measured |
+| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | F5 sign-off | open |
+| Coverage | 90% of lines and branches | 100% of lines (742), 98.2% of branches (327 of 333) | F5 sign-off | met |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | F5 | met |
+| DRC | no marker | 0 markers in 862 KLayout rules, SRAMs as black boxes, density not checked | F5 | met |
+| LVS | clean | clean, 153,156 instances and 279 ports compared | F5 | met |
 
 The design is one flat level with no hardened block inside it, so there is
 no flat-timing script: the sign-off's own timing already reads the whole
