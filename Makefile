@@ -1,20 +1,29 @@
 PYTHON ?= /usr/bin/python3
 LAGS ?= 1
 CONFIG := signoff/mendoza_ace.toml
+SIGNOFF_FLAGS ?= -j 8
 
 .PHONY: all check cases check-cases prove four-state bench early clean pin-order loop-report signoff \
-	antenna-strict antenna-selftest
+	antenna-strict antenna-selftest low-snr lags-check
 
 all: place
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 
 cases:
 	$(PYTHON) tests/generate_cases.py --lags $(LAGS)
 
 check-cases:
 	$(PYTHON) tests/check_cases.py
+
+low-snr:
+	$(PYTHON) tests/check_low_snr.py
+
+# bench runs with gaps at LAGS = 3, against vectors made for it (about 30 s)
+lags-check:
+	bash tests/lags_check.sh build/lags_check
 
 prove:
 	bash formal/prove_average.sh
@@ -60,7 +69,7 @@ antenna-selftest:
 # the whole sign-off: the command on the final database, then the project's own scripts
 signoff: $(FINISH_STAMP) $(VIEWS_STAMP)
 	status=0; \
-	signoff run $(CONFIG) -j 8 || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-shift four-state check-floorplan clock-report loop-report pin-order antenna-selftest \
-		antenna-strict || status=1; \
+		antenna-strict handoff-check handoff-selftest floorplan-picture || status=1; \
 	exit $$status

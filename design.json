@@ -11,6 +11,7 @@
     "rtl/modulation_removal.v",
     "rtl/phase_rotator.v",
     "rtl/register_block.v",
+    "rtl/reset_combiner.v",
     "rtl/reset_synchronizer.v",
     "rtl/result_receiver.v",
     "rtl/result_sender.v",

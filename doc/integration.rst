@@ -74,8 +74,33 @@ Resets
 
 ``rst_n`` may be asserted and released at any time. ``ahb_hresetn`` must be
 released on an ``hclk`` edge, as AHB-Lite requires. Either reset can be
-asserted alone. A reset must follow every return from ``scan_mode`` to
-functional operation.
+asserted alone. The compute domain then restarts with the last committed
+settings, and the register block keeps them and the last result set.
+
+The settings sender and the result sender return to their defaults only when
+both resets overlap. Each sender samples the pair on its own clock through two
+registers and clears its held bus from the second, so an overlap clears the
+whole bus or none of it. The chip must keep the following sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Requirement
+   * - power-on
+     - both resets asserted together for at least 4 ``hclk`` cycles (200 ns
+       at 20 MHz) with ``clk`` and ``hclk`` running
+   * - return to the defaults
+     - both resets asserted together for at least 2 ``hclk`` cycles, clocks
+       running
+   * - one domain alone
+     - the other reset stays released throughout, because any overlap can
+       clear the senders
+
+An overlap shorter than 2 ``hclk`` cycles may clear the senders or not. Either
+outcome leaves a whole, legal set, which the compute domain receives at its
+next restart. A reset must follow every return from
+``scan_mode`` to functional operation.
 
 Power
 -----

@@ -103,6 +103,15 @@ with real part y_I r_I + y_Q r_Q and imaginary part y_Q r_I - y_I r_Q. The
 real part lies in -112 to 128 and the imaginary part in -120 to 120, so both
 are carried in 9 bits.
 
+At LAGS = 1 there is no early or late lag, and neither the correlator nor the
+data-aided path has a lag delay line. For LAGS of 2 to 4 the offsets count
+accepted samples. The lag registers of the antenna and the reference, and the
+registers that delay the data-aided path by o_max to match them, advance only
+on an accepted sample and hold through a gap, so a gap never moves one lag
+against another. The model indexes accepted samples only and so follows the
+same rule. ``make lags-check`` runs the testbench's gap and phase runs on the
+RTL at LAGS = 3, against vectors made for LAGS = 3.
+
 Averages
 ~~~~~~~~
 
@@ -230,17 +239,39 @@ with C_t and S_t from this table (128 times the cosine and sine, rounded).
      - -91
      - -49
 
-The reference enters the sum as 128 I + j 128 Q. The sum of the five terms is
-exact. The hard decision is quadrant-valued in both modes,
-d = dI + j dQ with dI = +1 when the real part of the sum is zero or more and -1
-otherwise, and dQ likewise from the imaginary part. A sign-of-I decision alone
-fails in BPSK when the carrier phase is near 90 degrees, because the sum then
-carries no energy in I.
+Baseline b takes its decisions from u_b, the sum of the three rotated
+antennas other than antenna b+1. The reference is in no sum. The sum of the
+three terms is exact in 19 bits. The hard decision is quadrant-valued in both
+modes, d_b = dI + j dQ with dI = +1 when the real part of u_b is zero or more
+and -1 otherwise, and dQ likewise from the imaginary part. A sign-of-I decision
+alone fails in BPSK when the carrier phase is near 90 degrees, because the sum
+then carries no energy in I.
 
-Every antenna a, the reference included, forms the data-aided product
-x_a * conj(d), with real part I dI + Q dQ and imaginary part Q dI - I dQ. Both
-lie in -256 to 256 and are carried in 10 bits. Each feeds an average with
-F = 14. The products use the unrotated samples.
+A decision that contains a baseline's own samples correlates with their noise.
+On a sum of all five antennas, with antenna 1 inverted after a commit, the
+reference's product has a mean of 3P + N and antenna 1's a mean of -3P + N,
+where P and N are the signal and noise power per antenna. Below about -5 dB per
+antenna (N > 3P) both are positive and the wrong branch is stable. Leaving both
+antennas of the baseline out of its decision removes the N term.
+
+For each baseline, the reference and antenna b+1 form the data-aided products
+x_0 * conj(d_b) and x_{b+1} * conj(d_b), with real part I dI + Q dQ and
+imaginary part Q dI - I dQ. Both lie in -256 to 256 and are carried in 10 bits.
+Each feeds an average with F = 14, so there are eight complex data-aided
+averages. The products use the unrotated samples. The design therefore holds
+4 x LAGS correlator and 8 data-aided complex loops, 4 and 8 at LAGS = 1
+(24 real loops).
+
+``make low-snr`` runs the model at about -10 dB per antenna (amplitude 18,
+noise of 40 rms per component, k = 8, W = 128) with antenna 1 at a half turn
+in BPSK and QPSK and at a quarter turn in QPSK, over three seeds each. After
+132 segments every data-aided phase must lie within 20 degrees of the true
+phase, and every estimate must be the branch of its prompt phase nearest the
+true phase. Where the two nearest branches lie within twice the data-aided
+error of each other from the true phase, either is accepted. The prompt phase
+itself is not judged. At this level the dead band and the 4-bit modulation
+removal leave it up to 56 degrees off in BPSK and 45 degrees in QPSK in those
+runs.
 
 The estimate in force for a product of segment g (below) is the estimate set
 that was sent for segment g - 2, or zero when g is 0 or 1. The rotators
@@ -260,13 +291,14 @@ From the snapshot, for each baseline b:
 
 - Prompt fields: P_I = sat16(s >>> 7) and P_Q likewise, from the prompt lag's
   averages. The state lies in -2^22 + 2^18 to 2^22, so only +2^22 saturates.
-- Data-aided fields: every antenna's data-aided state is first reduced to
-  D_a = sat16(s >>> 7) per component. The product D_{b+1} * conj(D_0) is
-  formed at full precision (33 bits), and each component is reduced to
-  sat16(v >>> n0), where n0 is the bit length of max(|D_0,I|, |D_0,Q|)
-  (0 when both are zero). The phase of this product is the baseline's phase
-  against the reference, free of the phase of the decision frame, which no
-  loop controls. The normalization keeps its size near that of D_{b+1}.
+- Data-aided fields: the baseline's two data-aided states are first reduced
+  to sat16(s >>> 7) per component, giving R_b for the reference and A_b for
+  antenna b+1. The product A_b * conj(R_b) is formed at full precision
+  (33 bits), and each component is reduced to sat16(v >>> n_b), where n_b is
+  the bit length of max(|R_b,I|, |R_b,Q|) (0 when both are zero). The phase of
+  this product is the baseline's phase against the reference, free of the
+  phase of the baseline's decision frame, which no loop controls. The
+  normalization keeps its size near that of A_b.
 - Profile: for each lag j, |I| + |Q| of the lag's states, shifted right by 8
   (16 bits, unsigned).
 - Readout: the profile at offset -1 minus the profile at offset +1, or at
@@ -405,15 +437,22 @@ transfer lost, duplicated or taken from a changing bus. The rules are:
   register block is in reset, since a transfer takes well under one segment.
 
 The committed settings survive a reset of either domain alone, so a compute
-domain reset on its own receives the settings of the last commit. Any overlap
-of the two resets clears both senders and returns the committed settings to
-the defaults.
+domain reset on its own receives the settings of the last commit. Each sender
+is cleared when both resets are asserted together. The pair is sampled on the
+sender's clock by two registers, and the second one clears the sender, so one
+reset rising as the other falls cannot leave a runt on the clear pins of a held
+bus. An overlap of at least two cycles of the sender's clock clears the whole
+sender and returns the committed settings to the defaults, and a shorter one
+clears all of it or none of it. The sender leaves reset two edges after either
+reset is released. The reset sequence that the chip must keep is given in the
+integration notes.
 
 Test
 ----
 
 Every flip-flop is a scan flip-flop, in 16 chains: chains 0 to 14 on ``clk``,
-balanced to within one flip-flop and at most 350 long (343 or 344 at LAGS = 1),
+balanced to within one flip-flop and at most 400 long (385 at LAGS = 1 with the
+per-baseline data-aided check),
 and chain 15 on ``hclk``, which holds the register block's flip-flops. Scan is inserted in the
 flow, and the scan ports are declared in the RTL with ``scan_out`` tied low
 there. The clock gates are ``sg13g2_slgcp_1`` with the test enable on

@@ -6,11 +6,10 @@ proc report_loops {file} {
     set loops {}
     foreach cell [all_registers -cells] {
         set name [get_full_name $cell]
-        if {![regexp {^(u_correlator_\d+|u_data_aided)[./](?:lag|antenna)\[(\d+)\][./]u_average_(real|imag)[./]} \
-                $name -> unit index component]} {
+        if {![regexp {^(u_correlator_\d+|u_data_aided)[./](lag|baseline)\[(\d+)\][./]u_average_((?:reference_|antenna_)?(?:real|imag))[./]} \
+                $name -> unit kind index component]} {
             continue
         }
-        set kind [expr {$unit eq "u_data_aided" ? "antenna" : "lag"}]
         dict lappend loops "$unit $kind $index $component" $cell
     }
     if {[dict size $loops] == 0} {
@@ -18,7 +17,7 @@ proc report_loops {file} {
     }
 
     set report [open $file w]
-    puts $report [format "%-34s %10s %10s" loop "any start" "own loop"]
+    puts $report [format "%-44s %10s %10s" loop "any start" "own loop"]
     set worst_any {}
     set worst_own {}
     foreach key [lsort -dictionary [dict keys $loops]] {
@@ -28,7 +27,7 @@ proc report_loops {file} {
         set own [get_property [find_timing_paths -from $cells -to $data -path_delay max] slack]
         lappend worst_any $any
         lappend worst_own $own
-        puts $report [format "%-34s %10.3f %10.3f" $key $any $own]
+        puts $report [format "%-44s %10.3f %10.3f" $key $any $own]
     }
     close $report
     puts "loops: [dict size $loops] averaging loops, worst setup slack in $file"

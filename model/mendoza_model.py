@@ -212,7 +212,7 @@ def run_stream(settings, lags, samples):
     removed = [[remove_modulation(z, mode) for z in fine[a]] for a in range(ANTENNAS)]
 
     correlator_state = [[[0, 0] for _ in range(lags)] for _ in range(BASELINES)]
-    data_aided_state = [[0, 0] for _ in range(ANTENNAS)]
+    data_aided_state = [[[0, 0], [0, 0]] for _ in range(BASELINES)]
     words = []
     sums = [[0, 0, 0, 0] for _ in range(BASELINES)]
     sets = []
@@ -231,18 +231,17 @@ def run_stream(settings, lags, samples):
                 state[0] = average_update(state[0], p[0], CORRELATOR_SHIFT, k)
                 state[1] = average_update(state[1], p[1], CORRELATOR_SHIFT, k)
 
-        # data-aided
+        # data-aided decisions per baseline
         aligned = [delayed(fine[a], n, o_max) for a in range(ANTENNAS)]
-        total = (128 * aligned[0][0], 128 * aligned[0][1])
+        rotated = [rotate(aligned[b + 1], rotator_step(in_force[b])) for b in range(BASELINES)]
         for b in range(BASELINES):
-            r = rotate(aligned[b + 1], rotator_step(in_force[b]))
-            total = (total[0] + r[0], total[1] + r[1])
-        decision = decide(total)
-        for a in range(ANTENNAS):
-            p = data_aided_product(aligned[a], decision)
-            state = data_aided_state[a]
-            state[0] = average_update(state[0], p[0], DATA_AIDED_SHIFT, k)
-            state[1] = average_update(state[1], p[1], DATA_AIDED_SHIFT, k)
+            others = [rotated[c] for c in range(BASELINES) if c != b]
+            decision = decide((sum(r[0] for r in others), sum(r[1] for r in others)))
+            for side, a in enumerate((0, b + 1)):
+                p = data_aided_product(aligned[a], decision)
+                state = data_aided_state[b][side]
+                state[0] = average_update(state[0], p[0], DATA_AIDED_SHIFT, k)
+                state[1] = average_update(state[1], p[1], DATA_AIDED_SHIFT, k)
 
         if (n + 1) % segment_length == 0:
             sets.append(segment_end(correlator_state, data_aided_state, words, sums,
@@ -252,13 +251,13 @@ def run_stream(settings, lags, samples):
 
 def segment_end(correlator_state, data_aided_state, words, sums, window, m, offsets, prompt):
     # snapshot
-    da = [reduce16(s) for s in data_aided_state]
+    da = [[reduce16(s) for s in pair] for pair in data_aided_state]
     word = []
     profile = []
     readouts = []
     for b in range(BASELINES):
         p = reduce16(correlator_state[b][prompt])
-        a = normalized_product(da[b + 1], da[0])
+        a = normalized_product(da[b][1], da[b][0])
         word.append((p[0], p[1], a[0], a[1]))
         profile.append([profile_value(s) for s in correlator_state[b]])
         readouts.append(readout_value(profile[b], offsets))

@@ -1,20 +1,20 @@
 module data_aided #(
     parameter LAGS = 1
 ) (
-    input  wire        clk,
-    input  wire        rst_n,
-    input  wire        scan_en,
-    input  wire        restart,
-    input  wire [2:0]  k_select,
-    input  wire [15:0] reference_sample,
-    input  wire        reference_valid,
-    input  wire [67:0] rotated_real,
-    input  wire [67:0] rotated_imag,
-    input  wire [63:0] aligned,
-    input  wire        snapshot,
-    output reg         product_valid,
-    output reg  [79:0] da_i,
-    output reg  [79:0] da_q
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         restart,
+    input  wire [2:0]   k_select,
+    input  wire [15:0]  reference_sample,
+    input  wire         reference_valid,
+    input  wire [67:0]  rotated_real,
+    input  wire [67:0]  rotated_imag,
+    input  wire [63:0]  aligned,
+    input  wire         snapshot,
+    output reg          product_valid,
+    output reg  [127:0] da_i,
+    output reg  [127:0] da_q
 );
 
     localparam LATEST = LAGS - 1 - (LAGS - 1) / 2;
@@ -77,33 +77,43 @@ module data_aided #(
         end
     end
 
-    // sum of the reference at 128 and the four rotated antennas, exact in 19 bits
-    wire [18:0] sum_real = {{4{reference_third[15]}}, reference_third[15:8], 7'd0} +
-                           {{2{rotated_real[16]}}, rotated_real[16:0]} +
-                           {{2{rotated_real[33]}}, rotated_real[33:17]} +
-                           {{2{rotated_real[50]}}, rotated_real[50:34]} +
-                           {{2{rotated_real[67]}}, rotated_real[67:51]};
-    wire [18:0] sum_imag = {{4{reference_third[7]}}, reference_third[7:0], 7'd0} +
-                           {{2{rotated_imag[16]}}, rotated_imag[16:0]} +
-                           {{2{rotated_imag[33]}}, rotated_imag[33:17]} +
-                           {{2{rotated_imag[50]}}, rotated_imag[50:34]} +
-                           {{2{rotated_imag[67]}}, rotated_imag[67:51]};
+    // decision sums, each over the three rotated antennas outside its baseline, exact in 19 bits
+    reg  [3:0]  decision_i;
+    reg  [3:0]  decision_q;
+    wire [3:0]  positive_real;
+    wire [3:0]  positive_imag;
+    reg  [79:0] decided_samples;
+    reg         decided_valid;
 
-    // quadrant decision and the unrotated samples
-    reg        decision_i;
-    reg        decision_q;
-    reg [79:0] decided_samples;
-    reg        decided_valid;
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : decision
+            localparam FIRST = (b == 0) ? 1 : 0;
+            localparam SECOND = (b <= 1) ? 2 : 1;
+            localparam THIRD = (b <= 2) ? 3 : 2;
 
+            wire [18:0] sum_real = {{2{rotated_real[17*FIRST+16]}}, rotated_real[17*FIRST +: 17]} +
+                                   {{2{rotated_real[17*SECOND+16]}}, rotated_real[17*SECOND +: 17]} +
+                                   {{2{rotated_real[17*THIRD+16]}}, rotated_real[17*THIRD +: 17]};
+            wire [18:0] sum_imag = {{2{rotated_imag[17*FIRST+16]}}, rotated_imag[17*FIRST +: 17]} +
+                                   {{2{rotated_imag[17*SECOND+16]}}, rotated_imag[17*SECOND +: 17]} +
+                                   {{2{rotated_imag[17*THIRD+16]}}, rotated_imag[17*THIRD +: 17]};
+
+            assign positive_real[b] = $signed(sum_real) >= 0;
+            assign positive_imag[b] = $signed(sum_imag) >= 0;
+        end
+    endgenerate
+
+    // quadrant decisions and the unrotated samples
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            decision_i <= 1'b0;
-            decision_q <= 1'b0;
+            decision_i <= 4'd0;
+            decision_q <= 4'd0;
             decided_samples <= 80'd0;
             decided_valid <= 1'b0;
         end else begin
-            decision_i <= $signed(sum_real) >= 0;
-            decision_q <= $signed(sum_imag) >= 0;
+            decision_i <= positive_real;
+            decision_q <= positive_imag;
             decided_samples <= {aligned, reference_third};
             decided_valid <= third_valid & ~restart;
         end
@@ -118,58 +128,109 @@ module data_aided #(
         end
     end
 
-    // x_a conj(d) for every antenna, the reference included
-    wire [119:0] state_real;
-    wire [119:0] state_imag;
-    wire [79:0]  field_real;
-    wire [79:0]  field_imag;
+    // x conj(d), real part in the upper 10 bits
+    function [19:0] decided_product;
+        input [15:0] sample;
+        input        positive_i;
+        input        positive_q;
+        reg   [9:0]  sample_i;
+        reg   [9:0]  sample_q;
+        reg   [9:0]  term_ii;
+        reg   [9:0]  term_qq;
+        reg   [9:0]  term_qi;
+        reg   [9:0]  term_iq;
+        begin
+            sample_i = {{2{sample[15]}}, sample[15:8]};
+            sample_q = {{2{sample[7]}}, sample[7:0]};
+            term_ii = positive_i ? sample_i : -sample_i;
+            term_qq = positive_q ? sample_q : -sample_q;
+            term_qi = positive_i ? sample_q : -sample_q;
+            term_iq = positive_q ? sample_i : -sample_i;
+            decided_product = {term_ii + term_qq, term_qi - term_iq};
+        end
+    endfunction
 
-    genvar a;
+    // sat16(s >>> 7), which saturates only at the top because no state exceeds 2^22 in magnitude
+    function [15:0] field;
+        input [23:0] state;
+        begin
+            field = (state[23:22] == 2'b01) ? 16'h7fff : state[22:7];
+        end
+    endfunction
+
+    // reference and antenna b+1 against the decision of baseline b
+    wire [127:0] field_real;
+    wire [127:0] field_imag;
+
     generate
-        for (a = 0; a < 5; a = a + 1) begin : antenna
-            wire signed [9:0] sample_i = {{2{decided_samples[16*a+15]}}, decided_samples[16*a+8 +: 8]};
-            wire signed [9:0] sample_q = {{2{decided_samples[16*a+7]}}, decided_samples[16*a +: 8]};
-            wire signed [9:0] term_ii = decision_i ? sample_i : -sample_i;
-            wire signed [9:0] term_qq = decision_q ? sample_q : -sample_q;
-            wire signed [9:0] term_qi = decision_i ? sample_q : -sample_q;
-            wire signed [9:0] term_iq = decision_q ? sample_i : -sample_i;
-            wire signed [9:0] product_real = term_ii + term_qq;
-            wire signed [9:0] product_imag = term_qi - term_iq;
+        for (b = 0; b < 4; b = b + 1) begin : baseline
+            wire [19:0] reference_product = decided_product(decided_samples[15:0], decision_i[b], decision_q[b]);
+            wire [19:0] antenna_product = decided_product(decided_samples[16*b+16 +: 16], decision_i[b], decision_q[b]);
+            wire [23:0] reference_real;
+            wire [23:0] reference_imag;
+            wire [23:0] antenna_real;
+            wire [23:0] antenna_imag;
 
             average #(
                 .WIDTH(10),
                 .FRACTION(14)
-            ) u_average_real (
+            ) u_average_reference_real (
                 .clk(clk),
                 .rst_n(rst_n),
                 .scan_en(scan_en),
                 .restart(restart),
                 .k_select(k_select),
-                .sample(product_real),
+                .sample(reference_product[19:10]),
                 .sample_valid(decided_valid),
-                .state(state_real[24*a +: 24])
+                .state(reference_real)
             );
 
             average #(
                 .WIDTH(10),
                 .FRACTION(14)
-            ) u_average_imag (
+            ) u_average_reference_imag (
                 .clk(clk),
                 .rst_n(rst_n),
                 .scan_en(scan_en),
                 .restart(restart),
                 .k_select(k_select),
-                .sample(product_imag),
+                .sample(reference_product[9:0]),
                 .sample_valid(decided_valid),
-                .state(state_imag[24*a +: 24])
+                .state(reference_imag)
             );
 
-            // sat16(s >>> 7), which saturates only at the top because no state exceeds 2^22 in magnitude
-            wire [23:0] real_state = state_real[24*a +: 24];
-            wire [23:0] imag_state = state_imag[24*a +: 24];
+            average #(
+                .WIDTH(10),
+                .FRACTION(14)
+            ) u_average_antenna_real (
+                .clk(clk),
+                .rst_n(rst_n),
+                .scan_en(scan_en),
+                .restart(restart),
+                .k_select(k_select),
+                .sample(antenna_product[19:10]),
+                .sample_valid(decided_valid),
+                .state(antenna_real)
+            );
 
-            assign field_real[16*a +: 16] = (real_state[23:22] == 2'b01) ? 16'h7fff : real_state[22:7];
-            assign field_imag[16*a +: 16] = (imag_state[23:22] == 2'b01) ? 16'h7fff : imag_state[22:7];
+            average #(
+                .WIDTH(10),
+                .FRACTION(14)
+            ) u_average_antenna_imag (
+                .clk(clk),
+                .rst_n(rst_n),
+                .scan_en(scan_en),
+                .restart(restart),
+                .k_select(k_select),
+                .sample(antenna_product[9:0]),
+                .sample_valid(decided_valid),
+                .state(antenna_imag)
+            );
+
+            assign field_real[32*b +: 16] = field(reference_real);
+            assign field_imag[32*b +: 16] = field(reference_imag);
+            assign field_real[32*b+16 +: 16] = field(antenna_real);
+            assign field_imag[32*b+16 +: 16] = field(antenna_imag);
         end
     endgenerate
 
@@ -185,8 +246,8 @@ module data_aided #(
 
     always @(posedge snapshot_clk or negedge rst_n) begin
         if (!rst_n) begin
-            da_i <= 80'd0;
-            da_q <= 80'd0;
+            da_i <= 128'd0;
+            da_q <= 128'd0;
         end else begin
             da_i <= field_real;
             da_q <= field_imag;

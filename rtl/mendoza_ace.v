@@ -101,6 +101,7 @@ module mendoza_ace #(
         .rst_clk_n(rst_clk_n),
         .hresetn_clk_n(hresetn_clk_n),
         .scan_en(scan_en),
+        .scan_mode(scan_mode),
         .cfg_mode(cfg_mode),
         .cfg_k(cfg_k),
         .cfg_window(cfg_window),
@@ -409,8 +410,8 @@ module mendoza_ace #(
 
     // data-aided check
     wire        product_valid;
-    wire [79:0] da_i;
-    wire [79:0] da_q;
+    wire [127:0] da_i;
+    wire [127:0] da_q;
 
     data_aided #(
         .LAGS(LAGS)

@@ -20,6 +20,7 @@ module register_block #(
     input  wire                   rst_clk_n,
     input  wire                   hresetn_clk_n,
     input  wire                   scan_en,
+    input  wire                   scan_mode,
     output wire                   cfg_mode,
     output wire [2:0]             cfg_k,
     output wire [7:0]             cfg_window,
@@ -48,11 +49,26 @@ module register_block #(
     localparam [9:0] INDEX_ESTIMATE_23 = 10'd6;
 
     // sender resets
-    // each sender is cleared only while both domains are in reset. both inputs of each gate
-    // are released on an edge of the sender's own clock, so the release is timed as recovery,
-    // and a single gate cannot glitch when only one input changes.
-    wire settings_reset_n = ahb_hresetn | rst_hclk_n;
-    wire result_reset_n = rst_clk_n | hresetn_clk_n;
+    // each sender is cleared only while both domains are in reset, so that either domain can be
+    // reset alone and still receive the last commit or the last set from the other.
+    wire settings_reset_n;
+    wire result_reset_n;
+
+    reset_combiner u_settings_reset (
+        .clk(hclk),
+        .first_n(ahb_hresetn),
+        .second_n(rst_hclk_n),
+        .scan_mode(scan_mode),
+        .rst_n(settings_reset_n)
+    );
+
+    reset_combiner u_result_reset (
+        .clk(clk),
+        .first_n(rst_clk_n),
+        .second_n(hresetn_clk_n),
+        .scan_mode(scan_mode),
+        .rst_n(result_reset_n)
+    );
 
     // address phase
     wire [9:0] address_index = ahb_haddr[11:2];

@@ -1,20 +1,20 @@
 module segment_timer (
-    input  wire        clk,
-    input  wire        rst_n,
-    input  wire        restart,
-    input  wire [2:0]  cfg_k,
-    input  wire        scan_en,
-    input  wire        product_valid,
-    input  wire [63:0] prompt_i,
-    input  wire [63:0] prompt_q,
-    input  wire [79:0] da_i,
-    input  wire [79:0] da_q,
-    input  wire        estimate_valid,
-    output reg         snapshot,
-    output wire        compute_idle,
-    output reg  [3:0]  transfer_valid,
-    output wire [63:0] transfer_data,
-    output reg         estimate_start
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         restart,
+    input  wire [2:0]   cfg_k,
+    input  wire         scan_en,
+    input  wire         product_valid,
+    input  wire [63:0]  prompt_i,
+    input  wire [63:0]  prompt_q,
+    input  wire [127:0] da_i,
+    input  wire [127:0] da_q,
+    input  wire         estimate_valid,
+    output reg          snapshot,
+    output wire         compute_idle,
+    output reg  [3:0]   transfer_valid,
+    output wire [63:0]  transfer_data,
+    output reg          estimate_start
 );
 
     // product count
@@ -91,16 +91,54 @@ module segment_timer (
             estimate_start <= (step == 5'd10) & ~restart;
     end
 
-    // normalization shift, the bit length of the larger reference component
-    wire signed [15:0] reference_i = da_i[15:0];
-    wire signed [15:0] reference_q = da_q[15:0];
-    wire        [15:0] magnitude_i = reference_i[15] ? -reference_i : reference_i;
-    wire        [15:0] magnitude_q = reference_q[15] ? -reference_q : reference_q;
-    wire        [15:0] magnitude = magnitude_i | magnitude_q;
-    reg         [4:0]  bit_length;
-    reg         [4:0]  normalize_shift;
-    integer            position;
-    wire               reference_clk;
+    // operand select, four products per baseline in the order bI rI, bQ rQ, bQ rI, bI rQ
+    wire [3:0]  product_index = step[3:0] - 4'd1;
+    wire [1:0]  operand_baseline = product_index[3:2];
+    wire [1:0]  operand_term = product_index[1:0];
+    reg  [15:0] antenna_i;
+    reg  [15:0] antenna_q;
+    reg  [15:0] reference_i;
+    reg  [15:0] reference_q;
+
+    always @(*) begin
+        case (operand_baseline)
+            2'd0: begin
+                reference_i = da_i[15:0];
+                reference_q = da_q[15:0];
+                antenna_i = da_i[31:16];
+                antenna_q = da_q[31:16];
+            end
+            2'd1: begin
+                reference_i = da_i[47:32];
+                reference_q = da_q[47:32];
+                antenna_i = da_i[63:48];
+                antenna_q = da_q[63:48];
+            end
+            2'd2: begin
+                reference_i = da_i[79:64];
+                reference_q = da_q[79:64];
+                antenna_i = da_i[95:80];
+                antenna_q = da_q[95:80];
+            end
+            default: begin
+                reference_i = da_i[111:96];
+                reference_q = da_q[111:96];
+                antenna_i = da_i[127:112];
+                antenna_q = da_q[127:112];
+            end
+        endcase
+    end
+
+    // normalization shift, the bit length of the larger component of the baseline's reference
+    // baseline b's shift is loaded at step 4b + 3 and is used at steps 4b + 5 and 4b + 7, when its real and
+    // imaginary parts leave the accumulator, so the next baseline's load never overtakes it
+    wire [15:0] magnitude_i = reference_i[15] ? -reference_i : reference_i;
+    wire [15:0] magnitude_q = reference_q[15] ? -reference_q : reference_q;
+    wire [15:0] magnitude = magnitude_i | magnitude_q;
+    reg  [4:0]  bit_length;
+    reg  [4:0]  normalize_shift;
+    integer     position;
+    wire        reference_clk;
 
     always @(*) begin
         bit_length = 5'd0;
@@ -111,7 +149,7 @@ module segment_timer (
 
     clock_gate u_reference_gate (
         .clk(clk),
-        .enable(step == 5'd1),
+        .enable((step == 5'd3) | (step == 5'd7) | (step == 5'd11) | (step == 5'd15)),
         .test_enable(scan_en),
         .gated_clk(reference_clk)
     );
@@ -121,34 +159,6 @@ module segment_timer (
             normalize_shift <= 5'd0;
         else
             normalize_shift <= bit_length;
-    end
-
-    // operand select, four products per baseline in the order bI rI, bQ rQ, bQ rI, bI rQ
-    wire [3:0]  product_index = step[3:0] - 4'd1;
-    wire [1:0]  operand_baseline = product_index[3:2];
-    wire [1:0]  operand_term = product_index[1:0];
-    reg  [15:0] antenna_i;
-    reg  [15:0] antenna_q;
-
-    always @(*) begin
-        case (operand_baseline)
-            2'd0: begin
-                antenna_i = da_i[31:16];
-                antenna_q = da_q[31:16];
-            end
-            2'd1: begin
-                antenna_i = da_i[47:32];
-                antenna_q = da_q[47:32];
-            end
-            2'd2: begin
-                antenna_i = da_i[63:48];
-                antenna_q = da_q[63:48];
-            end
-            default: begin
-                antenna_i = da_i[79:64];
-                antenna_q = da_q[79:64];
-            end
-        endcase
     end
 
     // product pipeline, in four partial products of four reference bits each

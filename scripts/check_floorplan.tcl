@@ -355,7 +355,7 @@ check scan {
 
     set on_chain {}
     set lengths {}
-    set max_length 350
+    set max_length 400
     for {set chain 0} {$chain < 16} {incr chain} {
         set port [$block findBTerm "scan_in\[$chain\]"]
         if {$port eq "NULL"} {

@@ -72,3 +72,7 @@ min = 140.0
 [[goal]]
 figure = "bench_estimate_latency_pct"
 max = 100.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 2302756.0

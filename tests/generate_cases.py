@@ -89,6 +89,10 @@ CASES = [
     case("k13_short", BPSK, 13, 1, 2, 16, [60, 190, 5, 275, 100],
          amplitude=[100, 100, 100, 3, 100], noise=[8, 8, 8, 1, 8], independent=(3,),
          description="short stream at k = 13 with antenna 3 at an amplitude of 3 and symbols of its own"),
+    case("low_snr_bpsk", BPSK, 8, 128, 132, 17, [0, 180, 0, 0, 0], amplitude=18, noise=40,
+         description="about -10 dB per antenna with antenna 1 inverted (0x8000), where decisions that include the antenna's own noise choose the wrong branch"),
+    case("low_snr_qpsk", QPSK, 8, 128, 132, 18, [0, 90, 0, 0, 0], amplitude=18, noise=40,
+         description="about -10 dB per antenna with antenna 1 at a quarter turn (0x4000), where decisions that include the antenna's own noise choose the wrong branch"),
 ] + [random_case(i) for i in range(4)]
 
 

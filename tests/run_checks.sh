@@ -40,6 +40,8 @@ done
 
 step lock signoff lock
 step vectors make -s check-cases
+step low-snr make -s low-snr
+step lags-check make -s lags-check
 step proof make -s prove
 step function signoff_step function run $config --only lock,design,bench,coverage,mutants -j $jobs --out build/signoff/function
 step four-state make -s four-state
