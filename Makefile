@@ -4,7 +4,7 @@ CONFIG := signoff/mendoza_ace.toml
 SIGNOFF_FLAGS ?= -j 8
 
 .PHONY: all check cases check-cases prove four-state bench early clean pin-order loop-report signoff \
-	antenna-strict antenna-selftest low-snr lags-check
+	antenna-strict antenna-selftest low-snr lags-check cell-count
 
 all: place
 
@@ -52,6 +52,11 @@ loop-report: $(FINISH_STAMP)
 	$(OPENROAD) scripts/loop_report.tcl > build/logs/loop_report.log 2>&1; \
 		status=$$?; grep '^loops' build/logs/loop_report.log; exit $$status
 
+# placed standard cells of the final database, filler and decap apart
+cell-count: $(FINISH_STAMP)
+	$(OPENROAD) scripts/cell_count.tcl > build/logs/cell_count.log 2>&1; \
+		status=$$?; grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' build/logs/cell_count.log; exit $$status
+
 # strict antenna check of the GDS (about 12 minutes), and its run on a layout built to fail it
 antenna-strict: $(FINISH_STAMP)
 	bash scripts/antenna_strict.sh build/final/mendoza_ace.gds mendoza_ace build/antenna
@@ -71,5 +76,5 @@ signoff: $(FINISH_STAMP) $(VIEWS_STAMP)
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-shift four-state check-floorplan clock-report loop-report pin-order antenna-selftest \
-		antenna-strict handoff-check handoff-selftest floorplan-picture || status=1; \
+		antenna-strict cell-count handoff-check handoff-selftest floorplan-picture || status=1; \
 	exit $$status

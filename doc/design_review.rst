@@ -28,8 +28,10 @@ Findings
        0x4000.
      - serious
      - The reference has its own data-aided average, and the window word
-       carries D_b times the conjugate of D_0, whose phase is free of the
-       frame. Products use unrotated samples.
+       carries the antenna's average times the conjugate of the reference's,
+       whose phase is free of the frame. Products use unrotated samples.
+       Since S2, each baseline has its own decision and its own pair of
+       averages.
      - Bench cases ``bpsk_180``, ``qpsk_90`` and ``bpsk_ref40`` in the run
        ``test=phase``: bit-exact, and within 0x200 of the true phase once the
        window is full. Passes.
@@ -133,9 +135,96 @@ Findings
        antenna.
      - serious
      - Decisions are quadrant-valued in both modes, so the product with the
-       conjugate of D_0 removes the frame at every carrier phase.
+       conjugate of the reference's average removes the frame at every
+       carrier phase.
      - Bench case ``bpsk_ref90`` in the run ``test=phase``: antenna 1 reads
        0x8000 within the tolerance. Passes.
+   * - S2
+     - Low-SNR branch choice. Decisions on the full sum correlate with each
+       antenna's own noise. After a commit with antenna 1 truly inverted,
+       cov(x_1, S) = -3P + N and cov(x_0, S) = 3P + N, so below about -5 dB
+       per antenna both data-aided averages are positive, the branch choice
+       takes 0 for 0x8000, and the wrong state is stable. On the previous
+       model, BPSK and QPSK at -10 dB per antenna (amplitude 18, noise 40,
+       0.22 to 0.26% of input components clipped) gave data-aided phases up
+       to 177 degrees off and the wrong branch in 9 of 9 runs.
+     - serious
+     - Each baseline decides on the sum of the other three rotated antennas,
+       and both of its antennas are averaged against that decision, which
+       gives eight complex data-aided averages in place of five
+       (specification, Data-aided check). RTL change after freeze, commit
+       05176f8.
+     - ``make low-snr`` (tests/check_low_snr.py): BPSK half turn, QPSK half
+       and quarter turn, three seeds each. Passes, with data-aided phases 0.1
+       to 5.2 degrees off, and fails 9 of 9 on the previous model. Bench run
+       ``test=low_snr`` streams ``low_snr_bpsk`` and ``low_snr_qpsk``
+       bit-exact against the model. Passes. The prompt phase itself does not
+       settle at -10 dB (see note 1 below).
+   * - S3
+     - A reset that falls in the cycle before a sender loads its held bus
+       could leave a torn or illegal set in force.
+     - serious
+     - None needed. Each sender confirms a load one cycle later and drops it
+       if the other domain's reset arrived meanwhile (specification, Register
+       block).
+     - Bench run ``test=reset_edges``: ``ahb_hresetn`` swept over 30 offsets
+       across a commit from k = 7 to k = 8, and ``rst_n`` over 19 offsets
+       across the result load edge. Every set in force is whole and
+       bit-exact, and each drop falls where the specification places it.
+       Passes on RTL and on the synthesized netlist.
+   * - S4
+     - At LAGS of 2 to 4 the early and late lags and their data-aided partners
+       must advance only on valid samples, which LAGS = 1 cannot show.
+     - moderate
+     - The rule is stated (specification, Correlator). The model indexes
+       accepted samples only.
+     - ``make lags-check`` (tests/lags_check.sh): the RTL at LAGS = 3 against
+       vectors made for it, runs ``test=gaps`` and ``test=phase``. Passes, and
+       fails on a copy whose lag lines advance every cycle. Not built at
+       LAGS = 1 otherwise.
+   * - S5
+     - After a reset of one domain alone, the compute domain must still
+       receive the last commit, and after both resets or power-on the
+       defaults.
+     - serious
+     - None needed. Each sender is cleared only when both resets are asserted
+       together.
+     - Bench run ``test=resets``: window1 after power-on and after both
+       resets, short_b after ``ahb_hresetn`` and then ``rst_n``, all
+       bit-exact. Passes.
+   * - S6
+     - The sender resets were ``ahb_hresetn | rst_hclk_n`` and
+       ``rst_clk_n | hresetn_clk_n``. One reset rising as the other falls can
+       give a runt on the clear pins of a held bus and clear part of it.
+     - serious
+     - Each sender's clear comes from two registers that sample both resets
+       on its own clock, so the bus is cleared as a whole or not at all. The
+       reset sequence that the chip must keep is in the integration notes.
+       RTL change after freeze, commit 05176f8.
+     - Bench run ``test=reset_edges``: at 16 offsets each way around one reset
+       rising as the other falls, the compute domain receives either the
+       whole commit or the whole defaults, and result sets arrive whole.
+       Passes. A zero-delay simulation cannot produce the runt itself, so the
+       fix rests on the structure.
+
+Notes
+-----
+
+1. At -10 dB per antenna the prompt phase does not settle at any k or W. The
+   squared samples leave the 4-bit modulation removal with a mean of about
+   0.06 input steps per product, and the dead band of the 24-bit state
+   (2^(k-15) steps) biases both components downward, more so at large k. In
+   the runs of ``make low-snr`` the prompt phase is up to 56 degrees off in
+   BPSK and 45 degrees in QPSK, so the estimate carries that error although
+   the branch is right. The margin of 45 degrees that the estimator section
+   gives for the branch choice does not hold there, and at 45 degrees the
+   two nearest branches are equally far from the truth (two baselines in
+   the QPSK runs lie at such a boundary). The specification sets no phase
+   accuracy, and this is listed as a limit of the specified signal path,
+   not fixed.
+2. The cases close as follows. S2: fixed. S3: already handled. S4: not
+   built at LAGS = 1, rule stated and checked at LAGS = 3. S5: already
+   handled. S6: fixed.
 
 Minor findings
 --------------

@@ -94,8 +94,10 @@ whole bus or none of it. The chip must keep the following sequence:
      - both resets asserted together for at least 2 ``hclk`` cycles, clocks
        running
    * - one domain alone
-     - the other reset stays released throughout, because any overlap can
-       clear the senders
+     - asserted at least 150 ns after the other reset was released, and
+       released at least 150 ns before the other is asserted, because each
+       sender sees the other domain's reset through synchronizers up to five
+       ``hclk`` cycles (100 ns) late
 
 An overlap shorter than 2 ``hclk`` cycles may clear the senders or not. Either
 outcome leaves a whole, legal set, which the compute domain receives at its

@@ -273,9 +273,16 @@ Where requests meet
      - the compute domain runs on unchanged and ``fe_estimate`` is unaffected;
        a settings transfer in flight completes; result sets that become ready
        while the register block is in reset are not sent
-   * - The two resets overlap in time
+   * - Both resets asserted together for at least two ``hclk`` cycles
      - every register returns to its reset value and the committed settings to
        the defaults
+   * - The two resets overlap for less than two ``hclk`` cycles, or one is
+       asserted within 150 ns after the other is released
+     - each sender is cleared as a whole or not at all, so the compute domain
+       restarts with either the committed settings or the defaults, never a
+       mix, and a result set arrives whole or not at all. Each sender sees the
+       other domain's reset through synchronizers, up to five ``hclk`` cycles
+       late
    * - ``ahb_hresetn`` falls before the ``hclk`` edge after a ``COMMIT`` data
        phase
      - the commit is dropped

@@ -353,7 +353,13 @@ angle error grows as the sums shrink: about 9 counts at a magnitude of 4,096,
 114 at 256 and 361 at 64, before the division by M. Only weak correlations
 over short windows reach such sums. The normalized data-aided product can
 reach 1.41 times full scale and then saturates, which bends the data-aided
-phase by up to about 6 degrees. The branch choice has 45 degrees of margin.
+phase by up to about 6 degrees. The branch choice has 45 degrees of margin
+against the data-aided phase while the prompt phase is accurate. At about
+-10 dB per antenna the prompt phase does not settle, because the products of
+the 4-bit removed samples fall close to the dead band of the averages, and
+it stays tens of degrees off at every k and W. The branch choice then still
+takes the branch nearest the true phase, but the estimate carries the prompt
+error.
 
 Every set of four estimates, with its profile and readouts, leaves on
 ``fe_estimate`` and is sent to the register block.
@@ -364,8 +370,9 @@ Throughput and latency
 Samples are accepted at one per cycle, continuously, with no back-pressure.
 The latency of an estimate set is counted in ``clk`` cycles from the cycle in
 which the last sample of its segment is presented on ``fe_sample`` to the
-cycle in which ``fe_estimate_valid`` is high. It is at most 2^k cycles, and
-about 100 at k = 7. Only the fine-delay and lag delay lines, the average states
+cycle in which ``fe_estimate_valid`` is high. It is exactly 92 cycles at
+every k, mode, window, delay setting and input gap pattern, which is within
+the limit of 2^k cycles at k = 7 (128 cycles). Only the fine-delay and lag delay lines, the average states
 and the segment count wait for a valid sample. Every other pipeline register
 runs every cycle and carries a valid bit, so a gap in the input never holds a
 segment's last products inside the pipeline. The segment-end sequence and the
@@ -451,8 +458,7 @@ Test
 ----
 
 Every flip-flop is a scan flip-flop, in 16 chains: chains 0 to 14 on ``clk``,
-balanced to within one flip-flop and at most 400 long (385 at LAGS = 1 with the
-per-baseline data-aided check),
+balanced to within one flip-flop and at most 400 long (364 or 365 at LAGS = 1),
 and chain 15 on ``hclk``, which holds the register block's flip-flops. Scan is inserted in the
 flow, and the scan ports are declared in the RTL with ``scan_out`` tied low
 there. The clock gates are ``sg13g2_slgcp_1`` with the test enable on
@@ -536,4 +542,4 @@ Budgets
    * - ``ahb_*`` inputs and outputs
      - 20 - 9 - 0.6 = 10.4 ns
    * - estimate latency
-     - about 100 of 128 cycles at k = 7
+     - 92 of 128 cycles at k = 7

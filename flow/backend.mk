@@ -4,7 +4,7 @@ ROUTE_SETUP_LIMIT ?= -0.3
 
 CTS_INPUTS = flow/common.tcl flow/backend.tcl flow/cts.tcl sdc/func.sdc
 ROUTE_INPUTS = flow/common.tcl flow/backend.tcl flow/route.tcl sdc/func.sdc
-ECO_INPUTS = flow/common.tcl flow/backend.tcl flow/eco.tcl sdc/func.sdc
+ECO_INPUTS = flow/common.tcl flow/backend.tcl flow/eco.tcl sdc/func.sdc sdc/shift.sdc
 FINISH_INPUTS = flow/common.tcl flow/backend.tcl flow/finish.tcl sdc/func.sdc
 VIEWS_INPUTS = flow/views.tcl sdc/func.sdc
 

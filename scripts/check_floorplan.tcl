@@ -54,14 +54,16 @@ check outline {
     set width [microns [$die dx]]
     set height [microns [$die dy]]
     set ratio [expr {$width / $height}]
-    result outline [expr {abs($ratio - 1.5) <= 0.005 && $width > $height}] \
-        [format "die %.2f x %.2f um, ratio %.4f against 1.5" $width $height $ratio]
+    set frozen [expr {abs($width - 1858.56) < 0.005 && abs($height - 1239.00) < 0.005}]
+    result outline [expr {abs($ratio - 1.5) <= 0.005 && $width > $height && $frozen}] \
+        [format "die %.2f x %.2f um against 1858.56 x 1239.00 frozen, ratio %.4f against 1.5" $width $height $ratio]
 }
 
 # utilization
-# The outline holds the cells at 54% once the tree and repair have added their share, so the placed design
-# may lie below 54% but never above it. Below the width floor of two SRAMs and the passage, the core keeps
-# the floor, and the lower figure is the specification's listed miss rather than a fault of the flow.
+# The outline was sized at RTL freeze for 54% from the first full pass and stays fixed through later RTL
+# changes, so the placed design may rise above 54%. It must still leave room for the clock tree and repair,
+# which added 2 to 3 points in every full run, below the 62% target density of global placement, so the
+# bar is 59%. Below the width floor of two SRAMs and the passage, the core keeps the floor.
 check utilization {
     set cell_area 0.0
     set macro_area 0.0
@@ -79,8 +81,8 @@ check utilization {
     set floor_width [expr {2 * $sram_width + 60.0}]
     set at_floor [expr {[microns [$core dx]] < $floor_width + 0.5}]
     set lowest [expr {54.0 / 1.25}]
-    set passed [expr {$utilization <= 54.0 && ($utilization >= $lowest || $at_floor)}]
-    result utilization $passed [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)%s" \
+    set passed [expr {$utilization <= 59.0 && ($utilization >= $lowest || $at_floor)}]
+    result utilization $passed [format "%.1f%% against 54%% at freeze, at most 59%% (cells %.0f um2, macros %.0f um2, core %.0f um2)%s" \
         $utilization $cell_area $macro_area $core_area [expr {$at_floor ? ", core at the width floor" : ""}]]
 }
 

@@ -60,3 +60,11 @@ set_max_delay 7.14 -ignore_clock_latency -from [all_registers -clock clk] -to [g
 set_max_delay 7.14 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
 set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]
 set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk]
+
+# sender reset combiners
+# In scan mode the reset synchronizers pass rst_n and ahb_hresetn straight through, so both ports reach the
+# functional input of each combiner's first stage. Shift holds scan_en high, so that flip-flop takes its scan
+# input and never captures D, and the tester holds both resets released for the whole shift, as the scan
+# shift simulation does. Hold on these two D pins therefore has no meaning here, and their reset and scan
+# pins keep every check.
+set_false_path -hold -from [get_ports {rst_n ahb_hresetn}] -to [get_pins {u_register_block.u_*_reset.stage1*/D}]
