@@ -69,7 +69,9 @@
       "+test=results",
       "+test=commits",
       "+test=resets",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=reset_edges",
+      "+test=low_snr"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,6 +6,12 @@ module mendoza_ace_tb;
   localparam int MAX_SETS = 512;
   localparam int MAX_RESULT_WORDS = MAX_SETS * 21;
   localparam int ERROR_LIMIT = 10;
+  localparam int ESTIMATE_LATENCY = 92;
+  localparam int DROP_EDGES = 15;
+
+  // the estimate of zero sums in every field, the CORDIC angle of (0, 0) divided by M on its nearest branch
+  localparam logic [15:0] ZERO_ESTIMATE_BPSK = 16'h2383;
+  localparam logic [15:0] ZERO_ESTIMATE_QPSK = 16'h51C1;
 
   localparam logic [11:0] ADDR_CONTROL = 12'h000;
   localparam logic [11:0] ADDR_DELAY = 12'h004;
@@ -106,6 +112,14 @@ module mendoza_ace_tb;
     $display("BENCH FAIL");
     $finish;
   endfunction
+
+  // sweep edges are placed at absolute times through this task
+  // The simulator files a negative # delay at a time already passed and stops with a missed time slot, so
+  // an edge placed before the current time fails the run with its time instead.
+  task automatic wait_until(input realtime when);
+    if (when < $realtime - 0.0005) fatal($sformatf("a sweep edge was placed at %0.3f ns, in the past", when));
+    else #(when - $realtime);
+  endtask
 
   // clocks
   // each clock has a sample strobe shortly before its rising edge, where outputs are judged
@@ -252,6 +266,7 @@ module mendoza_ace_tb;
     logic window_full;
     longint cycle;
     realtime time_ns;
+    bit dropped;
   } result_set_t;
 
   result_set_t result_log [$];
@@ -277,7 +292,7 @@ module mendoza_ace_tb;
   logic [63:0] estimate_hold = '0;
   int sets_total = 0;
 
-  typedef enum int {DRIVE_IDLE, DRIVE_GARBAGE, DRIVE_STREAM, DRIVE_TAIL} drive_mode_t;
+  typedef enum int {DRIVE_IDLE, DRIVE_GARBAGE, DRIVE_STREAM, DRIVE_TAIL, DRIVE_ZERO} drive_mode_t;
   drive_mode_t drv_mode = DRIVE_IDLE;
   int drv_i = 0;
   int drv_n = 0;
@@ -289,10 +304,25 @@ module mendoza_ace_tb;
   int drv_garbage_left = 0;
   bit drv_gap_after [MAX_SETS];
   int drv_index = -1;
+  bit drv_zero = 1'b0;
 
+  // settings probe: a stream of zero samples, whose first set shows k by its timing and the mode by its value
+  bit probe_on = 1'b0;
+  longint probe_first_cyc = -1;
+  longint probe_set_cyc = -1;
+  logic [63:0] probe_estimate = '0;
+
+  // a set is not sent to the register block when rst_n falls before the clk edge after the one that loads it
   always @(negedge rst_n) begin
     seq_counter = 0;
+    estimate_hold = '0;
     if (st_live) st_aborted = 1'b1;
+    if (result_log.size() > 0) begin
+      realtime load_edge;
+      load_edge = result_log[result_log.size() - 1].time_ns + clk_lead;
+      if ($realtime > load_edge - clk_lead && $realtime < load_edge + clk_period - 0.001 && ($realtime - load_edge > 0.001 || load_edge - $realtime > 0.001))
+        result_log[result_log.size() - 1].dropped = 1'b1;
+    end
   end
 
   function automatic void log_set(logic [63:0] estimate, int index, bit expected);
@@ -324,6 +354,7 @@ module mendoza_ace_tb;
       estimate_hold = '0;
       return;
     end
+    if (probe_on && fe_sample_valid && drv_zero && probe_first_cyc < 0) probe_first_cyc = cyc;
     if (fe_sample_valid && drv_index >= 0) begin
       accepted_total++;
       if (drv_index == 0 && st_start_cyc < 0) st_start_cyc = cyc;
@@ -333,7 +364,13 @@ module mendoza_ace_tb;
     if (fe_estimate_valid) begin
       seq_counter = (seq_counter + 1) % 65536;
       sets_total++;
-      if (!st_live || st_aborted || st_got >= st_sets) begin
+      if (probe_on) begin
+        if (probe_set_cyc < 0) begin
+          probe_set_cyc = cyc;
+          probe_estimate = fe_estimate;
+        end
+        log_set(fe_estimate, 0, 1'b0);
+      end else if (!st_live || st_aborted || st_got >= st_sets) begin
         fail($sformatf("estimate set %h sent when no set is due", fe_estimate));
         log_set(fe_estimate, 0, 1'b0);
       end else if (st_seg_end[st_got] < 0) begin
@@ -349,6 +386,8 @@ module mendoza_ace_tb;
           fail($sformatf("%s set %0d: fe_estimate %h, expected %h", cur.name, st_got, fe_estimate, estimates[st_got]));
         if (latency > (1 << st_k))
           fail($sformatf("%s set %0d: latency %0d cycles exceeds 2^k = %0d", cur.name, st_got, latency, 1 << st_k));
+        if (latency != ESTIMATE_LATENCY)
+          fail($sformatf("%s set %0d: latency %0d cycles, expected %0d", cur.name, st_got, latency, ESTIMATE_LATENCY));
         if (st_first_cyc < 0) begin
           st_first_cyc = cyc;
           st_first_accepted = accepted_total;
@@ -378,8 +417,14 @@ module mendoza_ace_tb;
     logic [79:0] data;
     valid = 1'b0;
     index = -1;
+    drv_zero = 1'b0;
     data = {16'($urandom), $urandom, $urandom};
     case (drv_mode)
+      DRIVE_ZERO: begin
+        valid = 1'b1;
+        data = '0;
+        drv_zero = 1'b1;
+      end
       DRIVE_GARBAGE: begin
         valid = 1'b1;
         if (drv_garbage_left > 0) begin
@@ -636,6 +681,11 @@ module mendoza_ace_tb;
       end
       return 1'b0;
     end
+    // a fabric reset ends the transfer, and the master, reset with it, drops it
+    if (!ahb_hresetn) begin
+      ops[d].done = 1'b1;
+      return 1'b1;
+    end
     error_expected = expect_error(ops[d].address, ops[d].size);
     if (!error_expected) begin
       if (ahb_hreadyout && !ahb_hresp) begin
@@ -854,7 +904,8 @@ module mendoza_ace_tb;
     if (value[31:5] != 0) fail($sformatf("STATUS %h has unused bits set", value));
     if (cr_known1(h) && !value[0]) fail($sformatf("STATUS %h: COMPUTE_RESET is 0 while the compute domain is in reset", value));
     if (cr_known0 && value[0]) fail($sformatf("STATUS %h: COMPUTE_RESET is 1 although the compute domain has run since its reset", value));
-    if (!value[0] && rst_n) cr_known0 = 1'b1;
+    // the bit follows the compute domain about two hclk cycles late
+    if (!value[0] && rst_n && h - rst_fall_hcyc >= 4) cr_known0 = 1'b1;
     if (pend_known0 && value[1]) fail($sformatf("STATUS %h: COMMIT_PENDING is 1 with no commit outstanding", value));
     if (pend_must1(h) && !value[1]) fail($sformatf("STATUS %h: COMMIT_PENDING is 0 with a commit outstanding", value));
     if (!value[1] && !pend_must1(h)) pend_known0 = 1'b1;
@@ -878,9 +929,12 @@ module mendoza_ace_tb;
       shadow = zero_set;
       return;
     end
+    // sequence numbers restart with the compute domain, so a set that was dropped, or sent too recently to
+    // have passed the two synchronizer stages, is not taken for the one read
     index = -1;
     low = (last_match < 0) ? 0 : last_match;
     for (int i = result_log.size() - 1; i >= low; i--) begin
+      if (result_log[i].dropped || result_log[i].time_ns > $realtime - 2.0 * hclk_period) continue;
       if (result_log[i].seq == s) begin
         index = i;
         break;
@@ -1122,9 +1176,10 @@ module mendoza_ace_tb;
     endtask
 
     // releases rst_n just after a rising hclk edge and makes an access in the first hclk cycle after it
-    // Samples stay valid through the 14th clk edge after the release and must all be dropped. The reset
+    // Samples stay valid through the 15th clk edge after the release and must all be dropped. The reset
     // synchronizer ends the compute reset on the second edge and the settings receiver then ignores a
-    // request for 11 cycles, so no settings can arrive before the 14th edge.
+    // request for 11 cycles, so no settings can arrive before the 14th edge, and the restart drops the
+    // sample of its own cycle.
     static task automatic compute_reset_release();
       bus_lock();
       @(posedge hclk);
@@ -1132,7 +1187,7 @@ module mendoza_ace_tb;
       // after the driver's falling-edge update, so that the count of dropped samples is exact
       #0.1;
       rst_n = 1'b1;
-      drv_garbage_left = 13;
+      drv_garbage_left = DROP_EDGES - 1;
       op_read(ADDR_STATUS);
       op_write(ADDR_CONTROL, reg_control ^ 32'h0000_0100);
       op_read(ADDR_CONTROL);
@@ -1201,7 +1256,7 @@ module mendoza_ace_tb;
       @(negedge clk);
       #0.1;
       rst_n = 1'b1;
-      drv_garbage_left = 13;
+      drv_garbage_left = DROP_EDGES - 1;
       clear_queue();
       op_read(ADDR_STATUS);
       release_hreset_on_drive = 1'b1;
@@ -1266,18 +1321,97 @@ module mendoza_ace_tb;
     // checks the settled sets of the last stream against the true phases
     static task automatic check_phase(input logic [15:0] truth [4], input int tolerance);
       int checked;
+      int worst [4];
       checked = 0;
+      worst = '{0, 0, 0, 0};
       for (int g = cur.window; g < st_got; g++) begin
         for (int b = 0; b < 4; b++) begin
           logic [15:0] e;
+          int distance;
           e = result_log[st_log_base + g].estimate[16 * b +: 16];
-          if (circular_distance(e, truth[b]) > tolerance)
+          distance = circular_distance(e, truth[b]);
+          if (distance > worst[b]) worst[b] = distance;
+          if (distance > tolerance)
             fail($sformatf("%s set %0d: antenna %0d estimate %h is more than %0d from the true phase %h", cur.name, g, b + 1, e, tolerance, truth[b]));
         end
         checked++;
       end
       if (checked == 0) fail($sformatf("%s: no settled set to compare with the true phase", cur.name));
-      $display("%s: %0d settled sets within %0d of the true phase", cur.name, checked, tolerance);
+      $display("%s: %0d settled sets within %0d of the true phase, worst errors %0.1f %0.1f %0.1f %0.1f degrees",
+               cur.name, checked, tolerance, real'(worst[0]) * 360.0 / 65536.0, real'(worst[1]) * 360.0 / 65536.0,
+               real'(worst[2]) * 360.0 / 65536.0, real'(worst[3]) * 360.0 / 65536.0);
+    endtask
+
+    // settings probe and reset helpers
+
+    // streams zero samples until the first set, then resets the compute domain in the cycle after that set,
+    // which drops it before its transfer, and waits until the committed settings have arrived again
+    static task automatic probe_settings(output int k, output bit qpsk);
+      longint span;
+      bit legal;
+      k = 0;
+      qpsk = 1'b0;
+      legal = 1'b0;
+      probe_first_cyc = -1;
+      probe_set_cyc = -1;
+      probe_on = 1'b1;
+      @(negedge clk);
+      drv_mode = DRIVE_ZERO;
+      wait (probe_set_cyc >= 0 || (probe_first_cyc >= 0 && cyc > probe_first_cyc + (1 << 14) + 2 * ESTIMATE_LATENCY));
+      compute_reset_assert();
+      probe_on = 1'b0;
+      if (probe_set_cyc < 0) begin
+        fail("settings probe: no set after 2^14 zero samples");
+      end else begin
+        span = probe_set_cyc - probe_first_cyc - (ESTIMATE_LATENCY - 1);
+        for (int j = 7; j <= 14; j++)
+          if (span == (longint'(1) << j)) k = j;
+        if (probe_estimate == {4{ZERO_ESTIMATE_BPSK}}) begin
+          legal = (k != 0);
+        end else if (probe_estimate == {4{ZERO_ESTIMATE_QPSK}}) begin
+          legal = (k != 0);
+          qpsk = 1'b1;
+        end
+        if (!legal)
+          fail($sformatf("settings probe: set %h after %0d zero samples matches no legal setting", probe_estimate, span + ESTIMATE_LATENCY - 1));
+      end
+      repeat (5) @(posedge hclk);
+      compute_reset_release();
+      wait_settled();
+    endtask
+
+    static function automatic bit probe_matches(int k, bit qpsk, case_t c);
+      return k == c.k && qpsk == c.control[0];
+    endfunction
+
+    static function automatic string probe_text(int k, bit qpsk);
+      return $sformatf("%s k = %0d", qpsk ? "QPSK" : "BPSK", k);
+    endfunction
+
+    // streams a case on the settings that the compute domain already holds and reads its last set whole
+    // The register block is read only once the stream has ended, because sequence numbers restart with
+    // the compute domain and a set left from before a reset can carry the number of a new one.
+    static task automatic stream_held(input case_t c, input int nseg);
+      load_vectors(c);
+      start_stream(nseg);
+      wait_stream_done();
+      read_results();
+      if (last_match != result_log.size() - 1)
+        fail($sformatf("%s: the register block does not show the stream's last set", c.name));
+    endtask
+
+    // reads the result words, so that a set that arrived is compared whole
+    static task automatic read_results();
+      bus_lock();
+      op_read(ADDR_SEQUENCE);
+      op_read(ADDR_ESTIMATE_01);
+      op_read(ADDR_ESTIMATE_23);
+      for (int b = 0; b < 4; b++) op_read(ADDR_READOUT + 12'(4 * b));
+      for (int b = 0; b < 4; b++)
+        for (int j = 0; j < lags_file; j++) op_read(ADDR_PROFILE + 12'(16 * b + 4 * j));
+      op_read(ADDR_STATUS);
+      ahb_run();
+      bus_unlock();
     endtask
 
     // tests
@@ -1540,16 +1674,10 @@ module mendoza_ace_tb;
       case_t nxt;
       int target;
       bit [31:0] value;
-      init_run();
+      committed_through_resets();
       read_case("short_a", a);
       read_case("short_b", b);
       read_case("window1", w1);
-
-      // defaults after both resets: window1 uses CONTROL and DELAY zero
-      load_vectors(w1);
-      start_stream(2);
-      wait_stream_done();
-      $display("defaults after both resets: window1 bit-exact");
 
       // rst_n while a result transfer is in flight
       configure(a);
@@ -1595,6 +1723,7 @@ module mendoza_ace_tb;
       end
       start_stream(1);
       wait_stream_done();
+      short_compute_resets();
 
       // ahb_hresetn alone in mid-traffic, after an odd and an even commit count
       for (int parity = 0; parity < 2; parity++) begin
@@ -1663,6 +1792,299 @@ module mendoza_ace_tb;
       start_stream(3);
       wait_stream_done();
       $display("both resets: defaults restored, window1 bit-exact");
+    endtask
+
+    // committed settings through each reset alone, and the defaults after both resets and after power-on
+    static task automatic committed_through_resets();
+      case_t a;
+      case_t d;
+      read_case("short_b", a);
+      read_case("window1", d);
+      init_run();
+      stream_held(d, 2);
+      configure(a);
+      stream_held(a, a.sets);
+      fabric_reset_pulse(4, 0);
+      repeat (10) @(posedge hclk);
+      compute_reset_pulse(6);
+      wait_settled();
+      stream_held(a, a.sets);
+      both_resets_pulse(4);
+      wait_settled();
+      stream_held(d, 2);
+      $display("committed settings: %s after power-on and after both resets, %s after ahb_hresetn and then rst_n, all bit-exact",
+               d.name, a.name);
+    endtask
+
+    // rst_n pulses shorter than a clk period in mid-segment, each followed by an access
+    // The pulse edges stay 0.3 ns or more from every clk edge, so that the count of clk edges whose samples
+    // must be dropped is exact.
+    static task automatic short_compute_resets();
+      real starts [4] = '{0.3, 2.0, 4.0, 3.0};
+      real widths [4] = '{2.0, 3.0, 2.5, 6.5};
+      for (int i = 0; i < 4; i++) begin
+        start_stream(cur.sets);
+        wait (drv_i >= 30 + 50 * i || st_aborted);
+        bus_lock();
+        @(negedge clk);
+        #(starts[i]);
+        rst_n = 1'b0;
+        drv_mode = DRIVE_GARBAGE;
+        #(widths[i]);
+        rst_n = 1'b1;
+        drv_garbage_left = clk ? DROP_EDGES : DROP_EDGES - 1;
+        op_read(ADDR_STATUS);
+        op_read(ADDR_SEQUENCE);
+        op_read(ADDR_STATUS);
+        ahb_run();
+        bus_unlock();
+        wait (drv_mode == DRIVE_IDLE);
+        wait_settled();
+        wait_stream_done(1'b0);
+      end
+      start_stream(cur.sets);
+      wait_stream_done();
+      $display("rst_n pulses of 2 to 6.5 ns in mid-segment: no set sent, %s bit-exact after each", cur.name);
+    endtask
+
+    // ahb_hresetn swept across a COMMIT from short_a to short_b, from the address phase to past the edge that
+    // loads the held settings bus
+    // The commit is dropped when the reset falls before the hclk edge after its data phase and is taken whole
+    // otherwise. The settings in force are probed, and a compute reset alone then streams the committed ones.
+    static task automatic commit_reset_sweep();
+      case_t a;
+      case_t b;
+      int k;
+      bit qpsk;
+      real offset;
+      realtime boundary;
+      realtime fall;
+      int taken;
+      int dropped;
+      bit expect_old;
+      bit expect_new;
+      read_case("short_a", a);
+      read_case("short_b", b);
+      taken = 0;
+      dropped = 0;
+      for (int i = 0; i < 30; i++) begin
+        offset = (i < 18) ? -30.0 + 2.5 * real'(i) : 15.0 + 5.0 * real'(i - 18);
+        configure(a);
+        write_settings(b);
+        bus_lock();
+        op_write(ADDR_COMMIT, 32'h1);
+        fork
+          ahb_run();
+          begin
+            wait (ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == ADDR_COMMIT);
+            @(posedge hclk);
+            boundary = $realtime + 2.0 * hclk_period;
+            wait_until(boundary + offset);
+            ahb_hresetn = 1'b0;
+            fall = $realtime;
+          end
+        join
+        repeat (3) @(negedge hclk);
+        fabric_reset_release(i);
+        repeat (30) @(posedge hclk);
+        probe_settings(k, qpsk);
+        expect_old = (fall < boundary - 0.001);
+        expect_new = (fall > boundary + 0.001);
+        if (probe_matches(k, qpsk, a)) begin
+          dropped++;
+          if (expect_new) fail($sformatf("ahb_hresetn %0.2f ns after the edge after the COMMIT data phase dropped the commit", fall - boundary));
+          stream_held(a, a.sets);
+        end else if (probe_matches(k, qpsk, b)) begin
+          taken++;
+          if (expect_old) fail($sformatf("ahb_hresetn %0.2f ns before the edge after the COMMIT data phase let the commit through", boundary - fall));
+          stream_held(b, b.sets);
+        end else begin
+          fail($sformatf("ahb_hresetn %0.2f ns from the edge after the COMMIT data phase: %s in force, neither %s nor %s",
+                         fall - boundary, probe_text(k, qpsk), a.name, b.name));
+        end
+      end
+      $display("ahb_hresetn across a COMMIT at 30 offsets: %0d dropped, %0d taken, each as the specification places it, every set whole and bit-exact",
+               dropped, taken);
+      if (dropped == 0 || taken == 0) fail("ahb_hresetn across a COMMIT: the sweep did not reach both outcomes");
+    endtask
+
+    // rst_n swept across the clk edge that loads the second set of short_a into the result sender
+    // The set is lost when rst_n falls before the clk edge after the end of its fe_estimate_valid cycle, and
+    // arrives whole when it falls later. Falls on either edge may go either way.
+    static task automatic result_reset_sweep();
+      case_t a;
+      real offsets [19] = '{-3.0, -1.0, -0.5, -0.2, 0.0, 0.3, 1.0, 2.0, 3.0, 3.57, 4.5, 5.5, 6.5, 6.9, 7.14, 7.4, 8.0, 9.5, 11.0};
+      realtime load_edge;
+      realtime fall;
+      int base;
+      int arrived;
+      int lost;
+      read_case("short_a", a);
+      configure(a);
+      load_vectors(a);
+      arrived = 0;
+      lost = 0;
+      foreach (offsets[i]) begin
+        start_stream(2);
+        base = st_log_base;
+        wait (st_seg_end[1] >= 0 || st_aborted);
+        wait (cyc == st_seg_end[1] + ESTIMATE_LATENCY || st_aborted);
+        load_edge = $realtime + clk_period;
+        wait_until(load_edge + offsets[i] * clk_period / 7.14);
+        fall = $realtime;
+        rst_n = 1'b0;
+        drv_mode = DRIVE_GARBAGE;
+        repeat (5) @(posedge hclk);
+        compute_reset_release();
+        wait_settled();
+        read_results();
+        if (last_match == base + 1) arrived++;
+        else if (last_match == base) lost++;
+        else fail($sformatf("rst_n %0.2f ns from the set's load edge: SEQUENCE shows neither of the stream's sets", fall - load_edge));
+        if (fall > load_edge + 0.001 && fall < load_edge + clk_period - 0.001 && last_match != base)
+          fail($sformatf("rst_n %0.2f ns after the set's load edge: the set arrived", fall - load_edge));
+        if (fall < load_edge - 0.001 && last_match != base)
+          fail($sformatf("rst_n %0.2f ns before the set's load edge: a set arrived", load_edge - fall));
+        if (fall > load_edge + clk_period + 0.001 && last_match != base + 1)
+          fail($sformatf("rst_n %0.2f ns after the set's load edge: the set was lost", fall - load_edge));
+        wait_stream_done(1'b0);
+      end
+      $display("rst_n across the result load edge at %0d offsets: %0d sets lost, %0d arrived whole, each as the specification places it",
+               $size(offsets), lost, arrived);
+    endtask
+
+    // one reset released as the other is asserted, at offsets either side
+    // Scenario 0 releases rst_n as ahb_hresetn falls, with a result set in flight; scenario 1 releases
+    // ahb_hresetn, on an hclk edge as the bus requires, as rst_n falls. The compute domain must then hold the
+    // whole committed set (short_b) or the whole defaults (window1), and an overlap of two hclk periods or
+    // more must give the defaults. The results read after the resets must be a whole set or none.
+    static task automatic reset_gate_sweep();
+      case_t a;
+      case_t d;
+      real deltas [2][16] = '{'{-60.0, -25.0, -15.0, -10.0, -5.0, -2.0, -1.0, -0.5, 0.0, 0.5, 1.0, 2.0, 5.0, 10.0, 25.0, 45.0},
+                               '{-45.0, -25.0, -10.0, -5.0, -2.0, -1.0, -0.5, 0.0, 0.5, 1.0, 2.0, 5.0, 10.0, 25.0, 40.0, 60.0}};
+      int k1;
+      int k2;
+      bit qpsk1;
+      bit qpsk2;
+      realtime start;
+      realtime release_time;
+      realtime assert_time;
+      real overlap;
+      int kept;
+      int defaults;
+      int changed;
+      string outcome;
+      read_case("short_b", a);
+      read_case("window1", d);
+      for (int scenario = 0; scenario < 2; scenario++) begin
+        kept = 0;
+        defaults = 0;
+        changed = 0;
+        outcome = "";
+        for (int i = 0; i < 16; i++) begin
+          configure(a);
+          load_vectors(a);
+          start_stream(a.sets);
+          if (scenario == 0) begin
+            wait (st_got >= 1 || st_aborted);
+            @(negedge clk);
+            compute_reset_assert();
+            repeat (6) @(posedge hclk);
+            bus_lock();
+            @(negedge clk);
+            start = $realtime;
+            release_time = start + 0.1 + 10.0 * clk_period;
+            assert_time = release_time - deltas[0][i];
+            fork
+              begin
+                wait_until(release_time);
+                rst_n = 1'b1;
+                drv_garbage_left = DROP_EDGES - 1;
+              end
+              begin
+                wait_until(assert_time);
+                ahb_hresetn = 1'b0;
+              end
+            join
+            overlap = release_time - assert_time;
+            repeat (4) @(negedge hclk);
+            fabric_reset_release(i);
+          end else begin
+            wait (drv_i >= 100 || st_aborted);
+            fabric_reset_assert();
+            repeat (4) @(negedge hclk);
+            @(negedge hclk);
+            start = $realtime;
+            release_time = start + 4.0 * hclk_period;
+            assert_time = release_time + deltas[1][i];
+            clear_queue();
+            op_read(ADDR_STATUS);
+            op_write(ADDR_CONTROL, 32'h0000_0100);
+            op_read(ADDR_CONTROL);
+            fork
+              begin
+                wait_until(start + 3.5 * hclk_period + 1.0);
+                release_hreset_on_drive = 1'b1;
+                ahb_run();
+              end
+              begin
+                wait_until(assert_time);
+                rst_n = 1'b0;
+                drv_mode = DRIVE_GARBAGE;
+              end
+            join
+            bus_unlock();
+            overlap = release_time - assert_time;
+            repeat (6) @(posedge hclk);
+            compute_reset_release();
+          end
+          wait (drv_mode == DRIVE_IDLE);
+          wait_settled();
+          repeat (20) @(posedge hclk);
+          read_results();
+          probe_settings(k1, qpsk1);
+          probe_settings(k2, qpsk2);
+          if (!(probe_matches(k1, qpsk1, a) || probe_matches(k1, qpsk1, d)) || !(probe_matches(k2, qpsk2, a) || probe_matches(k2, qpsk2, d)))
+            fail($sformatf("reset gate scenario %0d, overlap %0.2f ns: %s and then %s in force, neither %s nor the defaults",
+                           scenario, overlap, probe_text(k1, qpsk1), probe_text(k2, qpsk2), a.name));
+          if (overlap >= 2.0 * hclk_period && !(probe_matches(k1, qpsk1, d) && probe_matches(k2, qpsk2, d)))
+            fail($sformatf("reset gate scenario %0d: an overlap of %0.2f ns left %s in force", scenario, overlap, probe_text(k1, qpsk1)));
+          if (probe_matches(k2, qpsk2, d)) begin
+            defaults++;
+            outcome = {outcome, "D"};
+            stream_held(d, 2);
+          end else begin
+            kept++;
+            outcome = {outcome, "K"};
+            stream_held(a, a.sets);
+          end
+          if (k1 != k2 || qpsk1 != qpsk2) changed++;
+        end
+        $display("reset gates, %s: 16 offsets, %0d kept %s, %0d took the defaults, %0d changed between two compute resets, whole and bit-exact every time (%s)",
+                 scenario == 0 ? "rst_n released as ahb_hresetn falls" : "ahb_hresetn released as rst_n falls", kept, a.name, defaults, changed, outcome);
+      end
+    endtask
+
+    static task automatic test_reset_edges();
+      init_run();
+      commit_reset_sweep();
+      result_reset_sweep();
+      reset_gate_sweep();
+    endtask
+
+    // At about -10 dB the prompt phase alone is off by up to about half the branch spacing, so the check is
+    // that each settled estimate lies on the branch next to the true phase: within 90 degrees in BPSK, and
+    // within 45 degrees plus 5 for the data-aided phase at a branch boundary in QPSK.
+    static task automatic test_low_snr();
+      logic [15:0] truth [4];
+      init_run();
+      stream_case("low_snr_bpsk", READER_LIGHT);
+      truth = '{16'h8000, 16'h0000, 16'h0000, 16'h0000};
+      check_phase(truth, 90 * 65536 / 360);
+      stream_case("low_snr_qpsk", READER_LIGHT);
+      truth = '{16'h4000, 16'h0000, 16'h0000, 16'h0000};
+      check_phase(truth, 50 * 65536 / 360);
     endtask
 
     static task automatic map_sweep(input bit write);
@@ -1858,6 +2280,8 @@ module mendoza_ace_tb;
       "commits": begin hclk_offset = 17.51; watchdog_ns = 800000.0; end
       "resets": begin hclk_offset = 9.61; watchdog_ns = 800000.0; end
       "ahb": begin hclk_offset = 15.37; watchdog_ns = 300000.0; end
+      "reset_edges": begin hclk_offset = 4.21; watchdog_ns = 3000000.0; end
+      "low_snr": begin hclk_offset = 6.43; watchdog_ns = 1000000.0; end
       default: fatal($sformatf("unknown run +test=%s", test_name));
     endcase
     void'($value$plusargs("hclk_offset_ns=%f", hclk_offset));
@@ -1876,6 +2300,8 @@ module mendoza_ace_tb;
       "commits": Bench::test_commits();
       "resets": Bench::test_resets();
       "ahb": Bench::test_ahb();
+      "reset_edges": Bench::test_reset_edges();
+      "low_snr": Bench::test_low_snr();
       default: ;
     endcase
     repeat (4) @(posedge hclk);
