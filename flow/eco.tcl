@@ -40,6 +40,35 @@ foreach inst $held {
 }
 puts "eco: supplies of [llength $held] held cells connected"
 
+# antenna margin
+# KLayout's antenna deck measured two partial nets of run T1 at 200.2 and 200.9 against its limit of 200, where
+# check_antennas gave 189 and 198, because the deck also counts the metal inside the cells and the SRAM. A gate
+# whose partial net has no diffusion and comes within 10% of that limit is therefore listed here, on the routed
+# database, and gets a diode beside it before the nets are routed again. Clock nets are left to the tree.
+check_antennas -verbose -report_file $reports/antenna_margin.rpt
+set margin_pins {}
+set report [open $reports/antenna_margin.rpt]
+set net ""
+set pin ""
+set layer ""
+set cumulative ""
+while {[gets $report line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s+Layer: (\S+)} $line -> layer]} {
+        set cumulative ""
+        continue
+    }
+    if {![string match *Metal* $layer]} continue
+    if {$cumulative eq "" && [regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> cumulative]} continue
+    if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required] && $cumulative ne ""
+            && $required > 0 && $required <= 200 && $cumulative >= 0.9 * $required} {
+        dict set margin_pins $pin $net
+    }
+}
+close $report
+puts "eco: [dict size $margin_pins] gates within 10% of the antenna limit without diffusion"
+
 # the database before the edits
 proc net_pins {net} {
     set pins {}
@@ -146,6 +175,47 @@ foreach diode $diodes {
     $pin connect [$block findNet $name]
     dict set diode_nets $name 1
 }
+# diodes for the antenna margin, and for SRAM inputs whose diode repair_design left on the driver's side of
+# a new buffer (A_DIN[4] of window 1 in run T1)
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set new_diodes 0
+proc add_eco_diode {net x y} {
+    set inst [odb::dbInst_create $::block $::diode_master "eco_diode_$::new_diodes"]
+    incr ::new_diodes
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    dict set ::diode_nets [$net getName] 1
+}
+proc has_diode {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            return 1
+        }
+    }
+    return 0
+}
+dict for {pin name} $margin_pins {
+    set inst [$block findInst [file dirname $pin]]
+    set net [$block findNet $name]
+    if {$inst eq "NULL" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [has_diode $net]} continue
+    lassign [$inst getLocation] x y
+    add_eco_diode $net $x $y
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} continue
+    set top [[$inst getBBox] yMax]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal] || [has_diode $net]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        add_eco_diode $net $x [expr {$top + round(12 * $dbu)}]
+    }
+}
+puts "eco: $new_diodes antenna diodes added"
+
 repair_setup 0.02 {}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03 -max_utilization 70 -verbose
