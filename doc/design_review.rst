@@ -127,7 +127,7 @@ Findings
        adder, with saturation beside it, and the equality is proved.
      - ``make prove`` for every k and both widths passes. After routing and
        extraction every loop meets setup at the slow corner, the worst by
-       0.426 ns (runs/final_loops.rpt, run F5).
+       0.401 ns (runs/final_loops.rpt, run F6).
    * - S1
      - BPSK with the reference at a carrier phase of 90 degrees: the sign of I
        of the sum carries no data, so the data-aided averages fall to about
@@ -171,7 +171,7 @@ Findings
        across a commit from k = 7 to k = 8, and ``rst_n`` over 19 offsets
        across the result load edge. Every set in force is whole and
        bit-exact, and each drop falls where the specification places it.
-       Passes on RTL and on the synthesized netlist.
+       Passes on RTL and on the synthesized and final netlists (run F6).
    * - S4
      - At LAGS of 2 to 4 the early and late lags and their data-aided partners
        must advance only on valid samples, which LAGS = 1 cannot show.
@@ -244,8 +244,8 @@ Minor findings
    * - SRAM input hold is about 1.0 ns at the slow corner and 0.4 ns at the
        fast one.
      - About 560 delay cells are budgeted at the SRAM inputs.
-     - Hold at every corner in both modes: met in run F5, worst hold
-       +0.024 ns.
+     - Hold at every corner in both modes: met in run F6, worst hold
+       +0.032 ns.
    * - The k select was at risk of being treated as static.
      - It is timed as any other path, with no exception.
      - The SDC holds no exception on it.

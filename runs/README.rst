@@ -142,10 +142,44 @@ counts cells and SRAMs over the core.
      - 0 markers
      - 837,070
      - second_pass.rst
+   * - T1
+     - 05176f8, make signoff over F5's build folder
+     - GDS and sign-off
+     - +0.083
+     - 0.00
+     - -0.188 (shift)
+     - 0
+     - 0 markers
+     - 898,669
+     - closure_pass.rst
+   * - T2
+     - fb5356b's ECO on T1's routed database
+     - GDS and timing sign-off
+     - +0.086
+     - 0.00
+     - +0.032
+     - 0
+     - not run (strict antenna 0 markers)
+     - 898,761
+     - closure_pass.rst
+   * - F6
+     - fb5356b, make signoff from an empty build folder in a clean checkout
+     - GDS, sign-off and release verdict
+     - +0.086
+     - 0.00
+     - +0.032
+     - 0
+     - 0 markers
+     - 898,761
+     - closure_pass.rst
 
 From F1 on, the slack is from sign-off on extracted parasitics with
 propagated clocks, and the hold figure is the worst of every mode and corner.
 Cell counts per LAGS value are in lags_choice.rst.
 
 signoff.csv holds the main figures that ``signoff run
-signoff/mendoza_ace.toml --record`` wrote, renewed on run F5.
+signoff/mendoza_ace.toml --record`` wrote, renewed on run F6. final_loops.rpt
+(``make loop-report``, scripts/loop_report.tcl), final_clocks.rpt (``make
+clock-report``), pin_order.txt (scripts/pin_order.tcl), floorplan.png (``make
+floorplan-picture``) and layout.png (``make layout-picture``) are generated
+from run F6's final database by the scripts named.

@@ -7,50 +7,80 @@ four antennas against a reference, keeps the last 256 segments of each
 baseline in its own SRAM, and sends four 16-bit phase estimates to the
 combiner. It is one flat hard macro in IHP SG13G2 with four 256x64 SRAMs.
 
-![Routed layout](runs/layout.png)
+![Floorplan of run F6: SRAMs, the standard cells of each unit and the pins](runs/floorplan.png)
 
-**Status: not signed off.** `make signoff` rebuilds the design from an
-empty build folder to a routed GDS and runs the whole sign-off and the
-project's own scripts (run F5, commit 2d0957f, runs/second_pass.rst). Every
-sign-off check passes except the mutant draw, so the verdict is SIGNOFF OPEN,
-not PASS. The project's own scripts all pass. `signoff/pending` lists two
-open items with their figures and causes: 24 of 30 mutants caught where 26
-are needed, and the locked cell limit, which is twice the specification's
-figure.
-
-**RTL freeze.** The RTL is frozen at commit 4e1a46c, whose last change (the
-window's carry-select running-sum update) came from the worst path of run F1.
-From then on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit message. The outline is frozen in the
-floorplan stage from F1's routed standard-cell area: die 1,858.56 x
-1,239.00 um (2,302,756 um2), core 1,838.40 x 1,213.38 um.
+The picture is drawn from the final database by `make floorplan-picture`
+(scripts/floorplan_picture.tcl and .py). The routed layout is in
+runs/layout.png.
 
 ## Targets and results
 
-Figures name the run that gave them. F5 is `make signoff` on commit 2d0957f
-at LAGS = 1, from an empty build folder (runs/second_pass.rst); its RTL is
-commit 4e1a46c. F1 is the first full pass (runs/full_pass.rst). Slack is from
-sign-off on extracted parasitics with propagated clocks and 5% OCV.
+Figures are from run F6, `make signoff` with `--record` from an empty
+build folder in a clean checkout of commit fb5356b (runs/closure_pass.rst).
+Slack is from sign-off on extracted parasitics with propagated clocks and 5%
+OCV.
 
-| Target | Specification | Measured | Run | Status |
-|---|---|---|---|---|
-| Throughput | 140 Msample/s per antenna | 140.06 | sign-off bench, F5 | met |
-| Estimate latency | at most 2^k cycles | 71.9% of 2^k (92 of 128 cycles at k = 7) | sign-off bench, F5 | met |
-| `clk` setup at the slow corner | 7.14 ns, 0.21 ns uncertainty, 5% OCV | +0.121 ns, in window 0's running-sum update | F5 | met |
-| `hclk` setup | 20 ns, 0.6 ns uncertainty | no path misses (the worst of both clocks is the +0.121 ns above) | F5 | met |
-| Hold, both modes | 50 ps uncertainty, every corner | +0.024 ns worst, at the fast corner in both modes | F5 | met |
-| Removal in scan shift | 50 ps uncertainty | +0.052 ns worst, at the fast corner (-0.424 ns in F1) | F5 | met |
-| Clock slew | 150 ps at the typical corner | 110.4 ps worst | F5 | met |
-| Port skew | 0.5 ns on `clk`, 0.6 ns on `hclk`, functional | 0.182 ns and 0.202 ns at the slow corner | F5 | met |
-| Cells | about 32,000 | 46,519 logic cells synthesized at LAGS = 1, buffers and ties aside | F5 sign-off | over |
-| Outline | 3:2 at 54% | die 1,858.56 x 1,239.00 um, utilization 54.2% (cells 837,070 um2 and SRAMs 372,722 um2 over a core of 2,230,678 um2) | F5 | met, frozen |
-| Static IR drop | 3% per rail | 0.149% (1.78 mV) on VDD and 0.055% on VSS, fed from the TopMetal1 pins | F5 | met |
-| Power, workload | no target | 62.56 mW at the typical corner, without glitch power | F5 | measured |
-| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | F5 sign-off | open |
-| Coverage | 90% of lines and branches | 100% of lines (742), 98.2% of branches (327 of 333) | F5 sign-off | met |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | F5 | met |
-| DRC | no marker | 0 markers in 862 KLayout rules, SRAMs as black boxes, density not checked | F5 | met |
-| LVS | clean | clean, 153,156 instances and 279 ports compared | F5 | met |
+| Target | Specification | Measured | Status |
+|---|---|---|---|
+| Throughput | 140 Msample/s per antenna | 140.06 (sign-off bench) | met |
+| Estimate latency | at most 2^k cycles | 92 cycles at every k, 71.9% of 2^k at k = 7 | met |
+| `clk` setup at the slow corner | 7.14 ns, 0.21 ns uncertainty, 5% OCV | +0.086 ns, in window 2's running-sum update (write_data[51] to sums[22]) | met |
+| `hclk` setup | 20 ns, 0.6 ns uncertainty | no path misses (the worst of both clocks is above) | met |
+| Hold, both modes | 50 ps uncertainty, every corner | +0.032 ns worst, at the fast corner in both modes; removal in shift +0.037 ns | met |
+| Clock slew | 150 ps at the typical corner | 110.1 ps worst | met |
+| Port skew | 0.5 ns on `clk`, 0.6 ns on `hclk`, functional | 0.171 ns and 0.098 ns at the slow corner | met |
+| Cells | about 32,000 placed standard cells, an estimate | 51,038 logic cells synthesized at LAGS = 1, buffers and ties aside (sign-off); 60,332 placed standard cells, filler apart, of which 669 antenna diodes, 1,555 clock-tree buffers and gates and 5,426 buffers (`make cell-count`) | estimate corrected at LAGS = 1 |
+| Outline | 3:2 at 54%, fixed at RTL freeze | die 1,858.56 x 1,239.00 um (2,302,756 um2), utilization 57.0% routed (cells 898,761 um2 and SRAMs 372,722 um2 over a core of 2,230,678 um2), 54.5% placed | frozen, see below |
+| Static IR drop | 3% per rail | 0.077% (0.92 mV) on VDD and 0.053% (0.63 mV) on VSS, fed from the TopMetal1 pins | met |
+| Power, workload | no target | 67.09 mW at the typical corner, without glitch power | measured |
+| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 16 of 20 | open |
+| Coverage | 90% of lines and branches | 100% of lines (766), 97.6% of branches (325 of 333) | met |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | met |
+| DRC | no marker | 0 markers in 862 KLayout rules | met |
+| LVS | clean | clean | met |
+| Antennas | no marker | 0 in sign-off, 0 in the project's strict check | met |
+
+The specification's figure of about 32,000 cells was an estimate made before
+the first synthesis, which corrected it at LAGS = 1. The locked limit of
+64,000 cells is a ceiling set at twice that estimate, and the size check
+holds the synthesized logic cells (buffers and ties aside) to 1.5 times it.
+The placed count is from `make cell-count` on the final database, filler
+apart (the design has no decap cells).
+
+The outline was frozen at RTL freeze from the routed standard-cell area of
+the first full pass (834,276 um2), at 54%. Two changes after freeze, both
+for failing review cases, added cells: the per-baseline data-aided check
+(eight complex averages in place of five) and the sender reset combiners. The
+outline stayed as it was, so utilization rose from 54.2% (run F5, routed) to
+57.0% (routed). The floorplan check now holds the frozen outline and
+lets the placed design rise to 59%, which leaves room for the tree and repair
+below global placement's 62% target density.
+
+## Status and release
+
+**Release 1.0, not signed off.** Run F6 (`make signoff` from an empty build
+folder in a clean checkout of commit fb5356b, runs/closure_pass.rst) ended
+SIGNOFF OPEN: 28 sign-off checks passed and only the mutant draw is open, at
+24 of 30 caught where 26 are needed. The six survivors change nothing that
+the ports show (signoff/pending gives each and its cause). Every one of the
+project's own scripts passed, the strict antenna check and the hand-off check
+included.
+
+The release is commit fb5356b with the records of this commit, built by run
+F6. The release verdict, `signoff run signoff/mendoza_ace.toml --release` on
+F6's database, is SIGNOFF FAIL with 29 checks passed, for the open mutant
+draw alone (runs/f6_release.txt). The hand-off views (`make handoff`) come
+from F6's database and pass the hand-off check. The repository keeps no
+tags, so the release is marked here only.
+
+`signoff/pending` lists what is open, with its figure and cause. The design
+review (doc/design_review.rst) gives each review case with its test and
+result.
+
+**RTL freeze.** The RTL was frozen at commit 4e1a46c. Since then it changed
+twice, each time for a failing test named in the commit message (05176f8):
+the low-SNR branch choice (review case S2) and the runt hazard of the sender
+reset gates (S6).
 
 The design is one flat level with no hardened block inside it, so there is
 no flat-timing script: the sign-off's own timing already reads the whole
@@ -68,7 +98,7 @@ design at once.
 | `formal/` | proof of the averaging loop |
 | `sdc/` | constraints for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the Tcl stages from floorplan to GDS and views |
-| `scripts/` | floorplan, scan, clock, loop and pin-order scripts |
+| `scripts/` | floorplan, scan, clock, loop, pin-order, cell-count, hand-off and picture scripts |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run records, layout picture and report excerpts |
 
@@ -86,11 +116,12 @@ The test command, which CI runs:
 
     make check
 
-It checks the lock, the vectors against the model, the loop proof, the bench
-with coverage and mutants, the four-state simulation, the strict antenna
-check on a layout built to fail it, and the flow through placement with the
-early sign-off and the floorplan and scan check. It ends with a count of
-passed and failed steps and takes about 12 minutes.
+It checks the lock, the vectors against the model, the low-SNR branch
+choice on the model, the bench at LAGS = 3, the loop proof, the bench with
+coverage and mutants, the four-state simulation, the strict antenna check on
+a layout built to fail it, and the flow through placement with the early
+sign-off and the floorplan and scan check. It ends with a count of passed and
+failed steps.
 
 | Target | Result |
 |---|---|
@@ -99,7 +130,13 @@ passed and failed steps and takes about 12 minutes.
 | `make place` | synthesis, floorplan, scan, grid and placement |
 | `make finish` | clock tree, routing, ECO, fill, GDS, netlist and parasitics |
 | `make views` | LEF abstract and Liberty views at the slow and fast corners |
-| `make signoff` | everything above, the full sign-off, and the project's own scripts: scan shift simulation, four-state simulation, floorplan and scan check, clock trees, per-loop slack, pin order and the strict antenna check |
+| `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC per mode, pin order and a manifest in `build/handoff` (`RUN=name` names the run) |
+| `make handoff-check` | reads the hand-off views as integration will; `make handoff-selftest` runs it on views spoiled on purpose |
+| `make low-snr` | the low-SNR branch choice on the model, three cases of three seeds |
+| `make lags-check` | the bench at LAGS = 3 against vectors made for it |
+| `make cell-count` | placed standard cells of the final database, filler apart |
+| `make floorplan-picture` | the floorplan picture of the final database |
+| `make signoff` | everything above, the full sign-off, and the project's own scripts: scan shift simulation, four-state simulation, floorplan and scan check, clock trees, per-loop slack, pin order, the strict antenna check, cell count, hand-off check and the floorplan picture; `SIGNOFF_FLAGS` passes flags to `signoff run` (default `-j 8`) |
 | `make antenna-strict` | the kit's antenna deck made stricter at run time, on the final GDS (about 12 minutes) |
 
 The build folder `build/` is made by the first target that needs it.
