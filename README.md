@@ -66,8 +66,8 @@ the ports show (signoff/pending gives each and its cause). Every one of the
 project's own scripts passed, the strict antenna check and the hand-off check
 included.
 
-The release is commit fb5356b with the records of this commit, built by run
-F6. The release verdict, `signoff run signoff/mendoza_ace.toml --release` on
+The release is the tree of commit fb5356b, built by run F6, with its records
+in the commits that follow it. The release verdict, `signoff run signoff/mendoza_ace.toml --release` on
 F6's database, is SIGNOFF FAIL with 29 checks passed, for the open mutant
 draw alone (runs/f6_release.txt). The hand-off views (`make handoff`) come
 from F6's database and pass the hand-off check. The repository keeps no
