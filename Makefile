@@ -72,9 +72,12 @@ antenna-selftest:
 	else echo "FAIL antenna_selftest: the check did not find the markers of a layout built to fail it"; exit 1; fi
 
 # the whole sign-off: the command on the final database, then the project's own scripts
-signoff: $(FINISH_STAMP) $(VIEWS_STAMP)
+# The hand-off views are written before the command runs, because --record rewrites runs/signoff.csv and the
+# manifest must name the checkout as it was. The second make is given the same tree state for that reason.
+signoff: $(FINISH_STAMP) $(VIEWS_STAMP) $(HANDOFF_STAMP)
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-shift four-state check-floorplan clock-report loop-report pin-order antenna-selftest \
-		antenna-strict cell-count handoff-check handoff-selftest floorplan-picture || status=1; \
+		antenna-strict cell-count handoff-check handoff-selftest floorplan-picture HANDOFF_TREE=$(HANDOFF_TREE) \
+		|| status=1; \
 	exit $$status

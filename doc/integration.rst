@@ -10,9 +10,10 @@ Placement and routing
 ---------------------
 
 The SRAMs lie along the south edge of the macro. Chip routing may use
-TopMetal2 over the whole macro and nothing below it. The macro's supply pins
-are the vertical TopMetal1 straps (``VDD`` and ``VSS``), which the chip joins
-from TopMetal2.
+TopMetal2 over the whole macro and nothing below it, and the abstract
+obstructs Metal1 to TopMetal1 over the whole outline, pin shapes apart. The
+macro's supply pins are the vertical TopMetal1 straps (``VDD`` and ``VSS``),
+which the chip joins from TopMetal2.
 
 Pins are grouped by edge so that each interface faces its partner:
 
@@ -99,7 +100,11 @@ ports are tied off inside the macro.
 Hand-off
 --------
 
-The figures of this section are from run F6 on commit fb5356b.
+The figures of this section are from the database of run F6 on commit
+fb5356b. The hold slacks and the obstruction figures come from that database
+with the timing models and abstract of the present views stage, made by
+``make views`` and read by ``make handoff-check``. The setup slacks and
+insertion delays that the check gives on these views are those of run F6.
 
 The macro is handed over as one set of files, collected by ``make handoff``
 from the signed-off database into ``build/handoff``. Every file is copied or
@@ -149,19 +154,24 @@ Corners
      - SRAM model
      - Parasitics
    * - slow
-     - ``sg13g2_stdcell_slow_1p08V_125C``
-     - ``RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C``
+     - ``sg13g2_stdcell_slow_1p08V_125C`` (slow process, 1.08 V, 125 C)
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C`` (slow process,
+       1.08 V, 125 C)
      - ``mendoza_ace_slow.spef`` (coupling and ground capacitance +12%)
    * - fast
-     - ``sg13g2_stdcell_fast_1p32V_m40C``
-     - ``RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C``
+     - ``sg13g2_stdcell_fast_1p32V_m40C`` (fast process, 1.32 V, -40 C)
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C`` (fast process,
+       1.32 V, -55 C)
      - ``mendoza_ace_fast.spef`` (coupling and ground capacitance -12%)
 
 Each timing model is written in a session that holds its own corner only,
-with the functional constraints less the port driving cell, and with 5% OCV
-derating. The fast model is named after its standard-cell conditions. The kit
-has no SRAM model at -40 C, so the SRAM inside it is timed at -55 C. There is
-no typical-corner model and no model of the scan shift mode.
+with the functional constraints less the port driving cell. The constraints
+carry 5% OCV derating, but ``write_timing_model`` sets derating aside, so the
+arcs of both models have none. The fast model is named after its
+standard-cell conditions. The kit has no SRAM model at -40 C, so the SRAM
+inside it is timed at -55 C. Each model states its supply voltage in its
+voltage map (1.08 V slow, 1.32 V fast). There is no typical-corner model and
+no model of the scan shift mode.
 
 SRAM models
 ~~~~~~~~~~~
@@ -213,11 +223,17 @@ ideal transition at the pin. Inputs that no logic reads (``ahb_hburst``,
 no arcs. ``scan_en`` and ``scan_mode`` have none either, since the models are
 made with both held at 0.
 
-The hand-off check holds the slow model to the link budgets. The chip
-leaves the macro the period less the budget outside it and less the setup
-uncertainty, which is 2.29 ns of ``clk`` for ``fe_*`` and 10.4 ns of
+The hand-off check holds the slow model to the link budgets for setup. The
+chip leaves the macro the period less the budget outside it and less the
+setup uncertainty, which is 2.29 ns of ``clk`` for ``fe_*`` and 10.4 ns of
 ``hclk`` for ``ahb_*``. It takes the largest insertion delay for inputs and
 the smallest for outputs, and the 20 fF load of the specification.
+
+For hold the check takes the fast model against the minimum input and output
+delays of the functional constraints, which are 0 ns on every ``fe_*`` and
+``ahb_*`` port, and the hold uncertainty of 50 ps. It uses each input's hold
+value and each output's shorter clock-to-output at 20 fF, with the smallest
+fast-corner insertion delay for inputs and the largest for outputs.
 
 .. list-table::
    :header-rows: 1
@@ -225,18 +241,24 @@ the smallest for outputs, and the 20 fF load of the specification.
    * - Ports
      - Clock
      - Budget outside
-     - Worst input slack
-     - Worst output slack at 20 fF
+     - Worst input setup slack, slow
+     - Worst output setup slack, slow
+     - Worst input hold slack, fast
+     - Worst output hold slack, fast
    * - ``fe_*``
      - ``clk``
      - 4.64 ns
      - +0.787 ns at ``fe_sample[66]``
      - +0.214 ns at ``fe_estimate[24]``
+     - +0.074 ns at ``fe_sample[8]``
+     - +0.157 ns at ``fe_estimate[50]``
    * - ``ahb_*``
      - ``hclk``
      - 9.0 ns
      - +6.577 ns at ``ahb_hresetn``
      - +3.324 ns at ``ahb_hrdata[12]``
+     - +0.065 ns at ``ahb_hwdata[2]``
+     - +0.340 ns at ``ahb_hreadyout``
 
 Supplies and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,20 +274,20 @@ The macro's own static drop from its TopMetal1 pins was 0.92 mV (0.077%) on ``VD
 and 0.63 mV (0.053%) on ``VSS`` at 67.09 mW of workload power, against its share of
 0.5% (6 mV) given under Power above. These figures use the typical SRAM model and are estimates.
 
-The timing models list ``VDD`` and ``VSS`` as plain input pins without
-timing arcs, not as power pins, so a chip netlist made from them may show the
-two as unconnected inputs. The abstract gives them as ``USE POWER`` and
-``USE GROUND``.
+Each timing model gives ``VDD`` and ``VSS`` as ``pg_pin`` groups of type
+``primary_power`` and ``primary_ground``, at the supply voltage of its corner,
+and every signal pin names them as its related power and ground pins. The
+abstract gives them as ``USE POWER`` and ``USE GROUND``.
 
 Keep-outs
 ~~~~~~~~~
 
-The abstract obstructs Metal1 to TopMetal1 over the macro from 10.71 um above
-the south edge to the north edge, and pins on Metal2 (north edge) and Metal3
-(west and east edges) reach the outline. Chip routing may use TopMetal2 over
-the whole macro and nothing below it. The abstract leaves the strip below
-10.71 um along the south edge without obstruction, and the chip should treat
-it as blocked.
+The abstract obstructs each layer from Metal1 to TopMetal1 over the whole
+outline, less the shapes of the pins on that layer. The signal pins on Metal2
+(north edge) and Metal3 (west and east edges) reach the outline, and the
+``VDD`` and ``VSS`` straps are open to TopMetal2 from above. Obstructions and
+pins together cover 100% of the outline on each of the six layers, and no
+pin lies under an obstruction of its own layer. TopMetal2 is not used.
 
 Inside the macro the standard-cell rows stop 5 um short of every SRAM edge. A
 4 um placement blockage runs along the pin edge of each SRAM row, and soft
@@ -285,8 +307,13 @@ and the parasitics.
 Not checked
 ~~~~~~~~~~~
 
-- Hold at the macro ports against the fast model (the check covers setup at
-  the slow corner only).
+- OCV derating at the ports, since the models carry none.
+- Output hold from the earliest path. ``write_timing_model`` writes one
+  clock-to-output arc per output, from the latest path at the fast corner,
+  so an output that several paths reach (such as ``ahb_hrdata``) can change
+  earlier than the fast model states.
+- Pin access by a chip router. The check finds every pin clear of
+  obstructions and on the outline, but routes nothing to it.
 - Input constraints for a real transition at the pin, since the models give
   single values for an ideal edge.
 - The GDS against the abstract, beyond its checksum.

@@ -6,7 +6,7 @@ CTS_INPUTS = flow/common.tcl flow/backend.tcl flow/cts.tcl sdc/func.sdc
 ROUTE_INPUTS = flow/common.tcl flow/backend.tcl flow/route.tcl sdc/func.sdc
 ECO_INPUTS = flow/common.tcl flow/backend.tcl flow/eco.tcl sdc/func.sdc sdc/shift.sdc
 FINISH_INPUTS = flow/common.tcl flow/backend.tcl flow/finish.tcl sdc/func.sdc
-VIEWS_INPUTS = flow/views.tcl sdc/func.sdc
+VIEWS_INPUTS = flow/views.tcl sdc/func.sdc scripts/handoff_abstract_obstructions.py scripts/handoff_liberty_supplies.py
 
 CTS_KEY := $(call chain_hash,$(PLACE_KEY) $(call content_hash,$(CTS_INPUTS)))
 ROUTE_KEY := $(call chain_hash,$(CTS_KEY) $(call content_hash,$(ROUTE_INPUTS)))
@@ -61,13 +61,18 @@ $(FINISH_STAMP): $(ECO_STAMP)
 		status=$$?; grep '^finish' build/logs/finish.log; exit $$status
 	touch $@
 
-# abstract and timing views, one session for each corner
+# abstract and timing views, one session for each corner, then supplies and obstructions completed
 $(VIEWS_STAMP): $(FINISH_STAMP)
 	rm -rf build/views
 	mkdir -p build/views build/logs
 	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > build/logs/views_slow.log 2>&1
 	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > build/logs/views_fast.log 2>&1
 	grep '^views' build/logs/views_slow.log build/logs/views_fast.log
+	$(PYTHON) scripts/handoff_abstract_obstructions.py build/views/written/mendoza_ace.lef build/views/mendoza_ace.lef
+	for corner in slow fast; do \
+		$(PYTHON) scripts/handoff_liberty_supplies.py build/views/written/mendoza_ace_$$corner.lib \
+			build/views/mendoza_ace_$$corner.lib || exit 1; \
+	done
 	touch $@
 
 clock-report: $(FINISH_STAMP)

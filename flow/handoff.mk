@@ -42,18 +42,19 @@ $(HANDOFF_STAMP): $(HANDOFF_FINAL_STAMP) $(HANDOFF_VIEWS_STAMP)
 	BUILD=$(BUILD) $(OPENROAD) scripts/pin_order.tcl > $(BUILD)/logs/handoff_pin_order.log 2>&1; \
 		status=$$?; tail -n 1 $(BUILD)/logs/handoff_pin_order.log; exit $$status
 	cp $(BUILD)/final/pin_order.txt $(HANDOFF)/mendoza_ace_pin_order.txt
-	bash scripts/handoff_manifest.sh $(HANDOFF) "$(RUN)" $(HANDOFF_VIEWS_KEY)
+	bash scripts/handoff_manifest.sh $(HANDOFF) "$(RUN)" $(HANDOFF_VIEWS_KEY) $(HANDOFF_TREE)
 	touch $@
 
 # the views read as the chip will read them
 handoff-check: $(HANDOFF_STAMP)
 	$(PYTHON) scripts/handoff_check.py $(HANDOFF) $(BUILD)/final $(BUILD)/handoff_check
 
-# the check on a copy with a Liberty pin removed and a LEF pin moved to the wrong edge
+# the check on a copy with a Liberty pin removed, a LEF pin moved to the wrong edge, the old obstructions that
+# left the south strip open, a supply given as a signal pin and an input hold arc 1 ns longer
 handoff-selftest: $(HANDOFF_STAMP)
 	rm -rf $(BUILD)/handoff_bad
 	$(PYTHON) scripts/handoff_bad_views.py $(HANDOFF) $(BUILD)/handoff_bad
-	bash scripts/handoff_manifest.sh $(BUILD)/handoff_bad selftest $(HANDOFF_VIEWS_KEY)
+	bash scripts/handoff_manifest.sh $(BUILD)/handoff_bad selftest $(HANDOFF_VIEWS_KEY) $(HANDOFF_TREE)
 	$(PYTHON) scripts/handoff_check.py $(BUILD)/handoff_bad $(BUILD)/final $(BUILD)/handoff_bad_check \
 		> $(BUILD)/handoff_bad_check.txt; echo "exit $$?" >> $(BUILD)/handoff_bad_check.txt
 	cat $(BUILD)/handoff_bad_check.txt
@@ -61,9 +62,15 @@ handoff-selftest: $(HANDOFF_STAMP)
 		&& grep -q '^FAIL ports liberty fast (sta): .*fe_sample_valid' $(BUILD)/handoff_bad_check.txt \
 		&& grep -q '^FAIL ports liberty fast (yosys): .*fe_sample_valid' $(BUILD)/handoff_bad_check.txt \
 		&& grep -q '^FAIL pin edges: .*ahb_hsel' $(BUILD)/handoff_bad_check.txt \
-		&& [ $$(grep -c '^FAIL' $(BUILD)/handoff_bad_check.txt) -eq 3 ]; then \
-		echo "PASS handoff_selftest: the check failed on exactly the removed Liberty pin and the moved LEF pin"; \
-	else echo "FAIL handoff_selftest: the check did not fail on exactly the removed Liberty pin and the moved LEF pin"; \
+		&& [ $$(grep -c '^FAIL abstract cover \(Metal[1-5]\|TopMetal1\): .* open within 0 0 ' \
+			$(BUILD)/handoff_bad_check.txt) -eq 6 ] \
+		&& grep -q '^FAIL pin access: .*under an obstruction' $(BUILD)/handoff_bad_check.txt \
+		&& grep -q '^FAIL supply pins liberty slow: VDD is a signal pin' $(BUILD)/handoff_bad_check.txt \
+		&& grep -q '^FAIL port hold fe_\*: negative hold slack: input .* at fe_sample\[5\]$$' \
+			$(BUILD)/handoff_bad_check.txt \
+		&& [ $$(grep -c '^FAIL' $(BUILD)/handoff_bad_check.txt) -eq 12 ]; then \
+		echo "PASS handoff_selftest: the check failed on exactly the five spoils"; \
+	else echo "FAIL handoff_selftest: the check did not fail on exactly the five spoils"; \
 		exit 1; fi
 
 # floorplan picture for the README

@@ -32,11 +32,15 @@ read_spef build/final/parasitics/mendoza_ace_$corner.spef
 
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name mendoza_ace_$corner -cell_name mendoza_ace $views/mendoza_ace_$corner.lib
-puts "views: $views/mendoza_ace_$corner.lib"
 
-# abstract
+# timing model and abstract as the tools write them
+# make completes both afterwards. The Liberty view gets its supply pins, and the abstract's obstructions
+# become the whole outline less the pin shapes, because write_abstract_lef starts them at the lowest shape
+# of the layout and lays them over the pins.
+file mkdir $views/written
+write_timing_model -library_name mendoza_ace_$corner -cell_name mendoza_ace $views/written/mendoza_ace_$corner.lib
+puts "views: $views/written/mendoza_ace_$corner.lib"
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/mendoza_ace.lef
-    puts "views: $views/mendoza_ace.lef"
+    write_abstract_lef -bloat_occupied_layers $views/written/mendoza_ace.lef
+    puts "views: $views/written/mendoza_ace.lef"
 }

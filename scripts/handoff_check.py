@@ -162,7 +162,7 @@ def table_at(group, load):
             return values[step] + fraction * (values[step + 1] - values[step])
 
 
-def liberty_cell(path):
+def liberty_cell(path, corner):
     tokens = liberty_tokens(path.read_text())
     items, position = liberty_group(tokens + ["}"], 0)
     need(position == len(tokens) + 1, "text after the library group")
@@ -180,6 +180,9 @@ def liberty_cell(path):
     for bus in groups(cells[0][3], "bus"):
         for pin in groups(bus[3], "pin"):
             pins[pin[2][0]] = pin[3]
+            buses[corner][pin[2][0]] = bus[3]
+    library_items[corner] = library
+    cell_items[corner] = cells[0][3]
     return pins
 
 
@@ -254,10 +257,22 @@ tool_ports = {}
 lef = {}
 
 
+SUPPLY_WORDS = re.compile(r"\b(VDD|VSS|pg_pin|pg_type|voltage_map|voltage_name|related_power_pin|related_ground_pin|"
+                          r"primary_power|primary_ground)\b")
+
+
+def supply_warnings(log):
+    lines = [line.strip() for line in (work / log).read_text(errors="replace").splitlines()
+             if re.search(r"warning|error", line, re.I) and SUPPLY_WORDS.search(line)]
+    need(not lines, f"{len(lines)} warnings on the supply groups in {work / log}: {lines[:1]}")
+    return "no warning on the supply groups"
+
+
 def read_sta(corner):
     dump = work / f"sta_{corner}.txt"
     run(["sta", "-no_init", "-no_splash", "-exit", str(scripts / "handoff_liberty.tcl")], f"sta_{corner}.log",
         {"LIBERTY": str(handoff / views[corner]), "DUMP": str(dump)}, dump)
+    quiet = supply_warnings(f"sta_{corner}.log")
     pins = {}
     for line in dump.read_text().splitlines():
         name, direction = tcl_words(line)
@@ -265,16 +280,17 @@ def read_sta(corner):
     bits = {name: direction for name, direction in pins.items() if "[" in name or not any(
         other.startswith(name + "[") for other in pins)}
     tool_ports[f"{corner} (sta)"] = bits_to_ports(bits)
-    return f"{views[corner]} read, {len(tool_ports[f'{corner} (sta)'])} ports"
+    return f"{views[corner]} read, {len(tool_ports[f'{corner} (sta)'])} ports, {quiet}"
 
 
 def read_yosys(corner):
     dump = work / f"yosys_{corner}.json"
     run(["yosys", "-q", "-p", f"read_liberty -lib {handoff / views[corner]}; write_json {dump}"], f"yosys_{corner}.log", dump=dump)
+    quiet = supply_warnings(f"yosys_{corner}.log")
     module = json.loads(dump.read_text())["modules"]["mendoza_ace"]
     tool_ports[f"{corner} (yosys)"] = {name: (port["direction"], len(port["bits"]))
                                        for name, port in module["ports"].items()}
-    return f"{views[corner]} read, {len(tool_ports[f'{corner} (yosys)'])} ports"
+    return f"{views[corner]} read, {len(tool_ports[f'{corner} (yosys)'])} ports, {quiet}"
 
 
 def read_lef():
@@ -295,7 +311,9 @@ def read_lef():
         else:
             raise CheckError(f"unparsed line in {dump}: {line}")
     need("size" in lef and lef["pins"], "no size or no pins in the abstract")
-    return f"{views['lef']} read with the technology LEF, {len(lef['pins'])} pins"
+    warnings = [line.strip() for line in (work / "openroad_lef.log").read_text().splitlines() if "WARNING" in line]
+    need(not warnings, f"{len(warnings)} warnings reading the abstract: {warnings[:1]}")
+    return f"{views['lef']} read with the technology LEF without a warning, {len(lef['pins'])} pins"
 
 
 def check_lef_ports():
@@ -360,14 +378,118 @@ def check_supplies():
         layers = {shape[0] for shape in pin["shapes"]}
         if pin["use"] != use or layers != {"TopMetal1"}:
             problems.append(f"{name} is {pin['use']} on {sorted(layers)}")
-    for corner in ("slow", "fast"):
-        for name in supplies:
-            if name in liberty[corner] and groups(liberty[corner][name], "timing"):
-                problems.append(f"{name} has timing arcs in the {corner} Liberty")
     need(not problems, "; ".join(problems))
     straps = {name: len(lef["pins"][name]["shapes"]) for name in supplies}
-    return ", ".join(f"{name} {use} on TopMetal1 ({straps[name]} straps)" for name, use in supplies.items()) + \
-        ", no timing arcs in either Liberty"
+    return ", ".join(f"{name} {use} on TopMetal1 ({straps[name]} straps)" for name, use in supplies.items())
+
+
+def check_liberty_supplies(corner):
+    conditions = re.search(r"_(\d+)p(\d+)V_", views[corner])
+    need(conditions, f"no supply voltage in the name {views[corner]}")
+    volts = float(f"{conditions.group(1)}.{conditions.group(2)}")
+    expected = {"VDD": volts, "VSS": 0.0}
+    maps = {}
+    for item in library_items[corner]:
+        if item[0] == "complex" and item[1] == "voltage_map":
+            need(len(item[2]) == 2 and item[2][0] not in maps, f"voltage_map {item[2]} is not a single name and value")
+            maps[item[2][0]] = float(item[2][1])
+    problems = []
+    if maps != expected:
+        problems.append(f"voltage maps {maps}, {expected} expected")
+    nominal = attribute(library_items[corner], "nom_voltage")
+    if nominal is None or float(nominal) != volts:
+        problems.append(f"nom_voltage {nominal}, {volts:g} expected")
+    kinds = {"VDD": "primary_power", "VSS": "primary_ground"}
+    power = {group[2][0]: group[3] for group in groups(cell_items[corner], "pg_pin")}
+    for name, kind in kinds.items():
+        if name in liberty[corner]:
+            problems.append(f"{name} is a signal pin")
+        if name not in power:
+            problems.append(f"no pg_pin {name}")
+        elif attribute(power[name], "pg_type") != kind or attribute(power[name], "voltage_name") != name:
+            problems.append(f"pg_pin {name} is {attribute(power[name], 'pg_type')} on "
+                            f"{attribute(power[name], 'voltage_name')}")
+    if set(power) - set(kinds):
+        problems.append(f"other pg_pins {listing(set(power) - set(kinds))}")
+    unrelated = []
+    for name, items in liberty[corner].items():
+        if name in kinds:
+            continue
+        bus = buses[corner].get(name, [])
+        power_pin = attribute(items, "related_power_pin") or attribute(bus, "related_power_pin")
+        ground_pin = attribute(items, "related_ground_pin") or attribute(bus, "related_ground_pin")
+        if (power_pin, ground_pin) != ("VDD", "VSS"):
+            unrelated.append(name)
+    if unrelated:
+        problems.append(f"{len(unrelated)} signal pins not related to VDD and VSS: {listing(unrelated)}")
+    need(not problems, "; ".join(problems))
+    return (f"VDD primary_power at {volts:g} V, VSS primary_ground at 0 V, "
+            f"{len(liberty[corner])} signal pins related to both")
+
+
+# obstructions
+def area_of_union(rects, width, height):
+    """Area of the union of rectangles, and the bounding box of what they leave open in the outline."""
+    edges = sorted({0, width} | {x for rect in rects for x in (rect[0], rect[2]) if 0 <= x <= width})
+    covered = 0
+    open_box = None
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((y0, y1) for x0, y0, x1, y1 in rects if x0 <= left and x1 >= right)
+        bottom = 0
+        for y0, y1 in spans + [(height, height)]:
+            y0, y1 = max(y0, 0), min(y1, height)
+            if y0 > bottom:
+                gap = (left, bottom, right, y0)
+                open_box = gap if open_box is None else (min(open_box[0], gap[0]), min(open_box[1], gap[1]),
+                                                         max(open_box[2], gap[2]), max(open_box[3], gap[3]))
+            if y1 > bottom:
+                covered += (right - left) * (y1 - max(y0, bottom))
+                bottom = y1
+    return covered, open_box
+
+
+def nanometres(shape):
+    return tuple(round(value * 1000) for value in shape[1:5])
+
+
+def check_cover(layer):
+    width, height = (round(value * 1000) for value in lef["size"])
+    obstructions = [nanometres(shape) for shape in lef["obstructions"] if shape[0] == layer]
+    pins = [nanometres(shape) for pin in lef["pins"].values() for shape in pin["shapes"] if shape[0] == layer]
+    outside = [box for box in obstructions if box[0] < 0 or box[1] < 0 or box[2] > width or box[3] > height]
+    need(not outside, f"{len(outside)} obstructions reach outside the outline")
+    covered, open_box = area_of_union(obstructions + pins, width, height)
+    share = 100.0 * covered / (width * height)
+    if open_box is not None:
+        x0, y0, x1, y1 = (value / 1000 for value in open_box)
+        raise CheckError(f"{share:.4f}% of the outline covered by {len(obstructions)} obstructions and {len(pins)} "
+                         f"pin shapes, {(width * height - covered) / 1e6:.1f} um2 open within "
+                         f"{x0:g} {y0:g} {x1:g} {y1:g}")
+    return f"{share:.4f}% of the outline covered by {len(obstructions)} obstructions and {len(pins)} pin shapes"
+
+
+def check_pin_access():
+    width, height = lef["size"]
+    buried = []
+    inside = []
+    for name, pin in lef["pins"].items():
+        for shape in pin["shapes"]:
+            for block in lef["obstructions"]:
+                if block[0] == shape[0] and min(shape[3], block[3]) - max(shape[1], block[1]) > 0.0005 \
+                        and min(shape[4], block[4]) - max(shape[2], block[2]) > 0.0005:
+                    buried.append(name)
+                    break
+        if name not in supplies and not any(shape[1] <= 0.0005 or shape[2] <= 0.0005 or shape[3] >= width - 0.0005
+                                            or shape[4] >= height - 0.0005 for shape in pin["shapes"]):
+            inside.append(name)
+    problems = []
+    if buried:
+        problems.append(f"{len(set(buried))} pins under an obstruction on their own layer: {listing(set(buried))}")
+    if inside:
+        problems.append(f"{len(inside)} signal pins off the outline: {listing(inside)}")
+    need(not problems, "; ".join(problems))
+    return (f"{len(lef['pins'])} pins clear of obstructions on their own layers, "
+            f"{len(lef['pins']) - len(supplies)} signal pins on the outline")
 
 
 def check_top_metal():
@@ -379,10 +501,10 @@ def check_top_metal():
 
 
 # port timing at the slow corner
-def clock_limits(name):
+def clock_limits(name, check="setup"):
     found = [clock for clock in limits["timing"]["clock"] if name in clock["name"] and "func" in clock["modes"]]
     need(len(found) == 1, f"no single functional clock {name} in the limits")
-    return found[0]["period_ns"], found[0]["uncertainty_ns"][1]
+    return found[0]["period_ns"], found[0]["uncertainty_ns"][{"hold": 0, "setup": 1}[check]]
 
 
 def insertion(pins, clock):
@@ -445,6 +567,93 @@ def check_port_timing(pattern):
             f"insertion {early:.3f} to {late:.3f} ns, {budget['load_ff']} fF{note})")
 
 
+# minimum port delays of the functional constraints
+min_delays = {}
+
+
+def read_min_delays():
+    source = scripts.parent / "sdc/func.sdc"
+    ports = work / "sdc_ports.txt"
+    with open(ports, "w") as listing_file:
+        for name, (direction, width) in netlist.items():
+            for bit in ([f"{name}[{index}]" for index in range(width)] if width > 1 else [name]):
+                listing_file.write(f"{bit} {direction}\n")
+    dump = work / "sdc_delays.txt"
+    run(["tclsh", str(scripts / "handoff_min_delays.tcl")], "sdc_delays.log",
+        {"SDC": str(source), "PORTS": str(ports), "DUMP": str(dump)}, dump)
+    for line in dump.read_text().splitlines():
+        kind, bit, clock, bound, value = tcl_words(line)
+        if bound == "min":
+            need(bit not in min_delays, f"{bit} has more than one minimum delay in {source}")
+            min_delays[bit] = (kind, clock, float(value))
+    need(min_delays, f"no minimum port delay in {source}")
+    values = sorted({value for _, _, value in min_delays.values()})
+    return f"{len(min_delays)} ports with a minimum delay in {source.relative_to(scripts.parent)} " \
+           f"({values[0]} to {values[-1]} ns)"
+
+
+def check_port_hold(pattern):
+    budget = [port for port in limits["timing"]["port"] if port["name"] == [pattern] and "func" in port.get("modes", [])]
+    need(len(budget) == 1, f"no functional port budget for {pattern} in the limits")
+    need(min_delays, "no minimum port delays from sdc/func.sdc")
+    load = budget[0]["load_ff"] / 1000.0
+    pins = liberty["fast"]
+    worst = {}
+    untimed = []
+    problems = []
+    clocks = set()
+    for name, items in pins.items():
+        if not re.fullmatch(pattern.replace("*", ".*"), name):
+            continue
+        direction = attribute(items, "direction")
+        timing = groups(items, "timing")
+        kind = {"input": "hold_rising", "output": "rising_edge"}[direction]
+        arcs = [arc for arc in timing if attribute(arc[3], "timing_type") == kind]
+        if not arcs:
+            if timing or direction == "output" or pattern == "fe_*":
+                problems.append(f"{name} has no {kind} arc")
+            untimed.append(name)
+            continue
+        if name not in min_delays or min_delays[name][0] != direction:
+            problems.append(f"{name} has no minimum {direction} delay in sdc/func.sdc")
+            continue
+        _, sdc_clock, minimum = min_delays[name]
+        for arc in arcs:
+            clock = attribute(arc[3], "related_pin")
+            if clock != sdc_clock:
+                problems.append(f"{name} is timed on {clock} in the view and on {sdc_clock} in sdc/func.sdc")
+                continue
+            clocks.add(clock)
+            uncertainty = clock_limits(clock, "hold")[1]
+            early, late = insertion(pins, clock)
+            # Hold also takes the insertion delay that hurts, which is the smallest for a capture inside and
+            # the largest for a launch.
+            if direction == "input":
+                hold = max(table_at(table, load) for table in groups(arc[3], "rise_constraint") +
+                           groups(arc[3], "fall_constraint"))
+                slack = minimum + early - hold - uncertainty
+            else:
+                delay = min(table_at(table, load) for table in groups(arc[3], "cell_rise") +
+                            groups(arc[3], "cell_fall"))
+                slack = minimum + (delay - late) - uncertainty
+            if direction not in worst or slack < worst[direction][0]:
+                worst[direction] = (slack, name)
+    need(not problems, f"{len(problems)} ports: " + "; ".join(problems[:6]))
+    need(worst, f"no timed port matches {pattern}")
+    failing = [f"{direction} {slack:+.3f} ns at {name}" for direction, (slack, name) in worst.items() if slack <= 0]
+    need(not failing, "negative hold slack: " + ", ".join(failing))
+    parts = [f"worst {direction} hold slack {slack:+.3f} ns at {name}"
+             for direction, (slack, name) in sorted(worst.items())]
+    clock = sorted(clocks)[0]
+    early, late = insertion(pins, clock)
+    minimums = sorted({min_delays[name][2] for name in pins
+                       if name in min_delays and re.fullmatch(pattern.replace("*", ".*"), name)})
+    note = f", {len(untimed)} unread inputs without arcs" if untimed else ""
+    return (", ".join(parts) + f" (minimum delay {minimums[0]} to {minimums[-1]} ns on {clock}, hold uncertainty "
+            f"{clock_limits(clock, 'hold')[1]} ns, fast insertion {early:.3f} to {late:.3f} ns, "
+            f"{budget[0]['load_ff']} fF{note})")
+
+
 check("files", check_files)
 check("manifest", check_manifest)
 for corner in ("slow", "fast"):
@@ -454,12 +663,15 @@ check("openroad reads lef", read_lef)
 
 netlist = {}
 liberty = {}
+library_items = {}
+cell_items = {}
+buses = {"slow": {}, "fast": {}}
 
 
 def read_views():
     netlist.update(netlist_ports())
     for corner in ("slow", "fast"):
-        liberty[corner] = liberty_cell(handoff / views[corner])
+        liberty[corner] = liberty_cell(handoff / views[corner], corner)
     return f"{len(netlist)} netlist ports, " + ", ".join(f"{len(liberty[corner])} {corner} Liberty pins"
                                                         for corner in ("slow", "fast"))
 
@@ -471,10 +683,18 @@ for view in ("slow (sta)", "fast (sta)", "slow (yosys)", "fast (yosys)"):
     check(f"ports liberty {corner} {tool}", lambda view=view: compare_ports(netlist, tool_ports[view], f"{view} Liberty"))
 check("lef size", check_size)
 check("pin edges", check_edges)
-check("supply pins", check_supplies)
+check("supply pins lef", check_supplies)
+for corner in ("slow", "fast"):
+    check(f"supply pins liberty {corner}", lambda corner=corner: check_liberty_supplies(corner))
 check("no TopMetal2", check_top_metal)
+for layer in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"):
+    check(f"abstract cover {layer}", lambda layer=layer: check_cover(layer))
+check("pin access", check_pin_access)
 check("port timing fe_*", lambda: check_port_timing("fe_*"))
 check("port timing ahb_*", lambda: check_port_timing("ahb_*"))
+check("min delays sdc", read_min_delays)
+check("port hold fe_*", lambda: check_port_hold("fe_*"))
+check("port hold ahb_*", lambda: check_port_hold("ahb_*"))
 
 failed = [name for status, name, _ in results if status == "FAIL"]
 if failed:

@@ -4,12 +4,13 @@ folder=$1
 run=$2
 views_key=$3
 
+tree=$4
+
 commit=$(git rev-parse HEAD)
-if [ -z "$(git status --porcelain)" ]; then
-    tree=clean
-else
-    tree=modified
-fi
+case $tree in
+    clean | modified) ;;
+    *) echo "handoff: tree state '$tree' is neither clean nor modified" >&2; exit 1 ;;
+esac
 
 cd "$folder"
 {
