@@ -207,6 +207,22 @@ stands, ``UNCOMMITTED`` as 1 and the other bits as 0. ``COMMIT_PENDING`` reads
 still on its way. ``SET_VALID`` can rise a few cycles after the reset ends,
 when a set that was in flight arrives.
 
+When ``rst_n`` falls during a commit's transfer, ``COMMIT_PENDING`` depends on
+whether the register block has sampled the compute domain's acknowledge. A
+``COMMIT`` whose address phase is on ``hclk`` edge A, written while no transfer
+is in flight, is requested on edge A + 6. The compute domain acknowledges it on
+the third ``clk`` edge after that (later while the segment-end sequence or the
+estimator runs), and the register block samples the acknowledge on the next
+``hclk`` edge, which is A + 7 or A + 8 when the compute domain is idle. The
+acknowledge stays high until the third ``clk`` edge after the request falls, and
+the request falls two ``hclk`` edges after the sampling edge. With
+``ahb_hresetn`` high, ``rst_n`` falling before the sampling edge leaves
+``COMMIT_PENDING`` at 1 until the compute domain has taken the settings after
+its reset and the handshake is idle. ``rst_n`` falling after the sampling edge
+while the acknowledge is high gives 1 in the read whose address phase is on the
+first ``hclk`` edge after the fall, and 0 from the read on the second. After a
+later fall the bit reads 0 by that second read at the latest.
+
 The sequence number counts result sets from the compute domain's reset, the
 first being 1, and wraps at 2^16. A commit does not clear it.
 

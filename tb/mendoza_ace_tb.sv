@@ -153,6 +153,16 @@ module mendoza_ace_tb;
   always @(posedge clk) cyc <= cyc + 1;
   always @(posedge hclk) hcyc <= hcyc + 1;
 
+  realtime clk_rise = 0.0;
+  always @(posedge clk) clk_rise = $realtime;
+
+  function automatic realtime next_clk_rise(realtime after);
+    realtime t;
+    t = clk_rise;
+    while (t <= after) t += clk_period;
+    return t;
+  endfunction
+
   // vectors
   typedef struct {
     string name;
@@ -1712,6 +1722,7 @@ module mendoza_ace_tb;
         wait_stream_done(1'b0);
       end
       $display("rst_n during settings transfers: every restart bit-exact with the last commit");
+      commit_acknowledge_resets(a, b);
 
       // rst_n in mid-segment
       for (int i = 0; i < 3; i++) begin
@@ -1792,6 +1803,78 @@ module mendoza_ace_tb;
       start_stream(3);
       wait_stream_done();
       $display("both resets: defaults restored, window1 bit-exact");
+    endtask
+
+    // rst_n either side of the hclk edge that samples the settings acknowledge, with STATUS read on every edge
+    // The COMMIT address phase is placed on an hclk edge A such that A + 6, where the request rises, leads a clk
+    // edge by 0.5 ns or more. The acknowledge then rises on the third clk edge after A + 6, at least 2 ns before
+    // A + 7 samples it. rst_n falls halfway between the two, or 1 ns before A + 8 with no clk edge in the 1.5 ns
+    // before A + 8, so that an hclk edge always lies between the fall and the next clk edge.
+    static task automatic commit_acknowledge_resets(input case_t a, input case_t b);
+      case_t nxt;
+      realtime start;
+      realtime request_edge;
+      realtime take_edge;
+      realtime commit_edge;
+      realtime fall;
+      int tries;
+      int first_zero;
+      int expected_zero;
+      for (int late = 0; late < 2; late++) begin
+        nxt = (cur.name == a.name) ? b : a;
+        write_settings(nxt);
+        bus_lock();
+        tries = 0;
+        forever begin
+          @(posedge hclk);
+          start = $realtime;
+          request_edge = start + 7.0 * hclk_period;
+          take_edge = next_clk_rise(request_edge) + 2.0 * clk_period;
+          if (take_edge - 2.0 * clk_period - request_edge >= 0.5 && request_edge + hclk_period - take_edge >= 2.0 &&
+              (late == 0 || next_clk_rise(request_edge + 2.0 * hclk_period - 1.5) > request_edge + 2.0 * hclk_period + 0.5))
+            break;
+          tries++;
+          if (tries > 50) fatal("no hclk edge found with the clk phase that the acknowledge reset case needs");
+        end
+        if (late == 0) fall = take_edge + (request_edge + hclk_period - take_edge) / 2.0;
+        else fall = request_edge + 2.0 * hclk_period - 1.0;
+        op_write(ADDR_COMMIT, 32'h1);
+        for (int i = 1; i <= 12; i++) op_read(ADDR_STATUS);
+        fork
+          ahb_run();
+          begin
+            wait (ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == ADDR_COMMIT);
+            @(posedge hclk);
+            commit_edge = $realtime;
+            if (commit_edge - start < hclk_period - 0.001 || commit_edge - start > hclk_period + 0.001)
+              fatal($sformatf("the COMMIT address phase was taken %0.2f ns after the chosen edge", commit_edge - start));
+            wait_until(fall);
+            rst_n = 1'b0;
+            drv_mode = DRIVE_GARBAGE;
+          end
+        join
+        bus_unlock();
+
+        // the read with address phase on A + i is ops[i]
+        expected_zero = (late == 0) ? 13 : 9;
+        first_zero = 13;
+        for (int i = 12; i >= 1; i--)
+          if (!ops[i].rdata[1]) first_zero = i;
+        for (int i = 1; i <= 12; i++)
+          if (ops[i].rdata[1] != (i < expected_zero))
+            fail($sformatf("rst_n %0.2f ns after the settings acknowledge rose: STATUS %h with address phase on A + %0d, expected COMMIT_PENDING %0d",
+                           fall - take_edge, ops[i].rdata, i, i < expected_zero));
+        if (late == 0)
+          $display("rst_n %0.2f ns after the settings acknowledge rose and before hclk sampled it: COMMIT_PENDING held through the reset", fall - take_edge);
+        else
+          $display("rst_n %0.2f ns after the settings acknowledge rose and 1 ns before A + 8: COMMIT_PENDING first 0 with address phase on A + %0d", fall - take_edge, first_zero);
+        repeat (2) @(posedge hclk);
+        compute_reset_release();
+        wait_settled();
+        load_vectors(nxt);
+        start_stream(1);
+        wait_stream_done(1'b0);
+      end
     endtask
 
     // committed settings through each reset alone, and the defaults after both resets and after power-on
