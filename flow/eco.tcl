@@ -111,6 +111,21 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# buffers at chosen pins
+# Each target is a net, the loads that move behind the new buffer and the location of a pin, in database
+# units. The buffer is placed offset um above that pin, and buffers and nets are numbered in target order.
+proc insert_buffers {targets cell prefix offset} {
+    set count 0
+    foreach target $targets {
+        lassign $target net_name loads x y
+        insert_buffer -net $net_name -load_pins $loads -buffer_cell $cell \
+            -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu) + $offset}]] \
+            -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        incr count
+    }
+    return $count
+}
+
 # Clock pins with a slow edge get a leaf buffer beside them. Sign-off holds clock pins to 150 ps at the
 # typical corner, and one register 368 um from its upper-level tree buffer read 170 ps there and 234 ps at
 # the slow corner in run F2, so a slow-corner slew above 190 ps (about 140 ps typical) is mended.
@@ -126,14 +141,7 @@ foreach net [$block getNets] {
         lappend slow_clock_pins [list [$net getName] $pin $x $y]
     }
 }
-set clock_fixes 0
-foreach slow $slow_clock_pins {
-    lassign $slow net_name pin x y
-    insert_buffer -net $net_name -load_pins $pin -buffer_cell sg13g2_buf_8 \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4.0}]] \
-        -buffer_name clkeco_$clock_fixes -net_name clkeco_net_$clock_fixes
-    incr clock_fixes
-}
+set clock_fixes [insert_buffers $slow_clock_pins sg13g2_buf_8 clkeco 4.0]
 puts "eco: $clock_fixes clock pins behind a leaf buffer of their own"
 
 # An SRAM read data net whose farthest load lies over 150 um from the pin gets a buffer beside the pin.
@@ -158,14 +166,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set memory_fixes 0
-foreach far $far_read_nets {
-    lassign $far net_name loads pin_x pin_y
-    insert_buffer -net $net_name -load_pins $loads -buffer_cell sg13g2_buf_4 \
-        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 12.0}]] \
-        -buffer_name memeco_$memory_fixes -net_name memeco_net_$memory_fixes
-    incr memory_fixes
-}
+set memory_fixes [insert_buffers $far_read_nets sg13g2_buf_4 memeco 12.0]
 puts "eco: $memory_fixes SRAM read data nets buffered at the pin"
 
 repair_design -slew_margin 20 -cap_margin 20
@@ -348,7 +349,26 @@ if {[llength $violators] > [llength $unmended]} {
 }
 
 # closing figures
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
-    -format full_clock_expanded > $reports/setup_paths.rpt
+# The shift constraints left input delays on rst_n and ahb_hresetn that were set with a reference pin, which
+# no later read_sdc can replace or unset, so this session no longer times the functional mode (-9.018 ns
+# of setup in the closing lines of run F6). The closing timing is read in a fresh session instead, on
+# the database and extraction written above.
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-report_figures eco
+set ::env(ECO_START) $::stage_start
+exec openroad -exit -no_init -threads 4 /dev/stdin << {
+    source flow/common.tcl
+    source flow/backend.tcl
+    set ::stage_start $::env(ECO_START)
+    set ::clock_tree_built 1
+    read_stage build/eco/mendoza_ace.odb
+    read_spef -corner slow build/eco/mendoza_ace_slow.spef
+    read_spef -corner fast build/eco/mendoza_ace_fast.spef
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
+        -format full_clock_expanded > build/eco/reports/setup_paths.rpt
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "eco: func %s worst setup slack %+.3f ns, hold %+.3f ns" $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+    }
+    report_figures eco
+} >@ stdout 2>@ stderr

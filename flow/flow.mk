@@ -13,7 +13,7 @@ chain_hash = $(shell printf '%s\n' $(1) | sha1sum | cut -c1-16)
 
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.v)) flow/config.mk
 FLOORPLAN_INPUTS = flow/common.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl sdc/func.sdc
+PLACE_INPUTS = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/loops.tcl sdc/func.sdc
 
 SYNTH_KEY := $(call chain_hash,$(call content_hash,$(SYNTH_INPUTS)) lags=$(LAGS))
 FLOORPLAN_KEY := $(call chain_hash,$(SYNTH_KEY) $(call content_hash,$(FLOORPLAN_INPUTS)))

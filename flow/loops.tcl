@@ -1,23 +1,31 @@
 # averaging loops
-# Each loop is reported twice: the worst setup slack at its state registers from any start, and that of
-# the loop alone, from its own registers back to them. A netlist in which no loop is found fails, since the
-# register names are what the report rests on.
+# A register under any instance named u_average_real or u_average_imag, or u_average_NAME_real and
+# u_average_NAME_imag, belongs to the loop named by that instance and the path above it, so averages added
+# to any unit are found without a list of units. Each loop is reported twice: the worst setup slack at its
+# registers from any start, and that of the loop alone, from its own registers back to them. A netlist in
+# which no loop is found, or a loop in one component only, fails, since the register names are what the
+# report rests on.
 proc report_loops {file} {
     set loops {}
     foreach cell [all_registers -cells] {
-        set name [get_full_name $cell]
-        if {![regexp {^(u_correlator_\d+|u_data_aided)[./](lag|baseline)\[(\d+)\][./]u_average_((?:reference_|antenna_)?(?:real|imag))[./]} \
-                $name -> unit kind index component]} {
-            continue
+        if {[regexp {^(.*)[./]u_average_((?:[a-z]+_)?)(real|imag)[./]} [get_full_name $cell] -> owner kind component]} {
+            dict lappend loops [list $owner $kind$component] $cell
         }
-        dict lappend loops "$unit $kind $index $component" $cell
     }
     if {[dict size $loops] == 0} {
         error "loops: no averaging loop registers found"
     }
+    foreach key [dict keys $loops] {
+        lassign $key owner average
+        set partner [string map {real imag imag real} $average]
+        if {![dict exists $loops [list $owner $partner]]} {
+            error "loops: $owner has the average $average and no $partner"
+        }
+    }
 
+    file mkdir [file dirname $file]
     set report [open $file w]
-    puts $report [format "%-44s %10s %10s" loop "any start" "own loop"]
+    puts $report [format "%-48s %10s %10s" loop "any start" "own loop"]
     set worst_any {}
     set worst_own {}
     foreach key [lsort -dictionary [dict keys $loops]] {
@@ -27,7 +35,7 @@ proc report_loops {file} {
         set own [get_property [find_timing_paths -from $cells -to $data -path_delay max] slack]
         lappend worst_any $any
         lappend worst_own $own
-        puts $report [format "%-44s %10.3f %10.3f" $key $any $own]
+        puts $report [format "%-48s %10.3f %10.3f" [join $key] $any $own]
     }
     close $report
     puts "loops: [dict size $loops] averaging loops, worst setup slack in $file"
