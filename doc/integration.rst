@@ -32,7 +32,7 @@ Pins are grouped by edge so that each interface faces its partner:
 
 The pin order along each edge, with each pin's layer and position, is written
 by ``make pin-order`` for the channelizer owner (``build/final/pin_order.txt``).
-The listing of run F6 is ``runs/pin_order.txt``.
+The listing of run F7 is ``runs/pin_order.txt``, the same as that of run F6.
 
 Clocks and timing
 -----------------
@@ -100,17 +100,15 @@ ports are tied off inside the macro.
 Hand-off
 --------
 
-The figures of this section are from the database of run F6 on commit
-fb5356b. The hold slacks and the obstruction figures come from that database
-with the timing models and abstract of the present views stage, made by
-``make views`` and read by ``make handoff-check``. The setup slacks and
-insertion delays that the check gives on these views are those of run F6.
+The figures of this section are from run F7 on commit ba00e73, which built
+the same database as run F6 on commit fb5356b. The hand-off check of F7 read
+the views that ``make handoff`` collected from it.
 
 The macro is handed over as one set of files, collected by ``make handoff``
-from the signed-off database into ``build/handoff``. Every file is copied or
+from the final database into ``build/handoff``. Every file is copied or
 written from the final database and the views made from it, and
 ``manifest.txt`` gives each file's size and SHA-256 with the commit, the
-state of the working tree and the run name. ``make handoff-check`` reads the
+state of the working tree when make started and the run name. ``make handoff-check`` reads the
 set as the chip's tools will and prints one line per check.
 
 .. list-table::

@@ -172,14 +172,26 @@ counts cells and SRAMs over the core.
      - 0 markers
      - 898,761
      - closure_pass.rst
+   * - F7
+     - ba00e73, make signoff from an empty build folder in a clean checkout
+     - GDS, sign-off, hand-off and release verdict
+     - +0.086
+     - 0.00
+     - +0.032
+     - 0
+     - 0 markers
+     - 898,761
+     - release_1_1.rst
 
 From F1 on, the slack is from sign-off on extracted parasitics with
 propagated clocks, and the hold figure is the worst of every mode and corner.
 Cell counts per LAGS value are in lags_choice.rst.
 
 signoff.csv holds the main figures that ``signoff run
-signoff/mendoza_ace.toml --record`` wrote, renewed on run F6. final_loops.rpt
+signoff/mendoza_ace.toml --record`` wrote, renewed on run F6 and written
+again unchanged by run F7. final_loops.rpt
 (``make loop-report``, scripts/loop_report.tcl), final_clocks.rpt (``make
 clock-report``), pin_order.txt (scripts/pin_order.tcl), floorplan.png (``make
 floorplan-picture``) and layout.png (``make layout-picture``) are generated
-from run F6's final database by the scripts named.
+from run F6's final database by the scripts named. Run F7 gave the same
+files byte for byte.

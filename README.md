@@ -7,7 +7,7 @@ four antennas against a reference, keeps the last 256 segments of each
 baseline in its own SRAM, and sends four 16-bit phase estimates to the
 combiner. It is one flat hard macro in IHP SG13G2 with four 256x64 SRAMs.
 
-![Floorplan of run F6: SRAMs, the standard cells of each unit and the pins](runs/floorplan.png)
+![Floorplan of run F7: SRAMs, the standard cells of each unit and the pins](runs/floorplan.png)
 
 The picture is drawn from the final database by `make floorplan-picture`
 (scripts/floorplan_picture.tcl and .py). The routed layout is in
@@ -15,10 +15,12 @@ runs/layout.png.
 
 ## Targets and results
 
-Figures are from run F6, `make signoff` with `--record` from an empty
-build folder in a clean checkout of commit fb5356b (runs/closure_pass.rst).
-Slack is from sign-off on extracted parasitics with propagated clocks and 5%
-OCV.
+Figures are from run F7, `make signoff` with `--record` from an empty
+build folder in a clean checkout of commit ba00e73, the tree of release 1.1
+(runs/release_1_1.rst). Run F6 on commit fb5356b (release 1.0,
+runs/closure_pass.rst) built the same database and gave the same figures,
+the mutant count apart. Slack is from sign-off on extracted parasitics with
+propagated clocks and 5% OCV.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -33,7 +35,7 @@ OCV.
 | Outline | 3:2 at 54%, fixed at RTL freeze | die 1,858.56 x 1,239.00 um (2,302,756 um2), utilization 57.0% routed (cells 898,761 um2 and SRAMs 372,722 um2 over a core of 2,230,678 um2), 54.5% placed | frozen, see below |
 | Static IR drop | 3% per rail | 0.077% (0.92 mV) on VDD and 0.053% (0.63 mV) on VSS, fed from the TopMetal1 pins | met |
 | Power, workload | no target | 67.09 mW at the typical corner, without glitch power | measured |
-| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 16 of 20 | open |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | open |
 | Coverage | 90% of lines and branches | 100% of lines (766), 97.6% of branches (325 of 333) | met |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | met |
 | DRC | no marker | 0 markers in 862 KLayout rules | met |
@@ -58,20 +60,35 @@ below global placement's 62% target density.
 
 ## Status and release
 
-**Release 1.0, not signed off.** Run F6 (`make signoff` from an empty build
-folder in a clean checkout of commit fb5356b, runs/closure_pass.rst) ended
+**Release 1.1, not signed off.** Run F7 (`make signoff` from an empty build
+folder in a clean checkout of commit ba00e73, runs/release_1_1.rst) ended
 SIGNOFF OPEN: 28 sign-off checks passed and only the mutant draw is open, at
-24 of 30 caught where 26 are needed. The six survivors change nothing that
-the ports show (signoff/pending gives each and its cause). Every one of the
-project's own scripts passed, the strict antenna check and the hand-off check
-included.
+25 of 30 caught where 26 are needed. The release verdict,
+`signoff run signoff/mendoza_ace.toml --release` on F7's database, is
+SIGNOFF FAIL with 29 checks passed, for the open mutant draw alone
+(runs/f7_release.txt). Every one of the project's own scripts passed, the
+strict antenna check, the hand-off check (31 checks) and its self-test
+included (runs/f7_own_scripts.txt).
 
-The release is the tree of commit fb5356b, built by run F6, with its records
-in the commits that follow it. The release verdict, `signoff run signoff/mendoza_ace.toml --release` on
-F6's database, is SIGNOFF FAIL with 29 checks passed, for the open mutant
-draw alone (runs/f6_release.txt). The hand-off views (`make handoff`) come
-from F6's database and pass the hand-off check. The repository keeps no
-tags, so the release is marked here only.
+What is signed off: nothing, because only SIGNOFF PASS signs off. Every
+check of the sign-off other than the mutant draw passed on F7's database, and
+the hand-off views built from it pass the project's hand-off check. What is
+open: the mutant draw. It has been missed after every round of better tests
+(the data-aided and mid-traffic commit cases, the first sample after a
+restart, the reset sweeps of the closure pass, and the settings acknowledge
+at each reset phase in 1.1), so it stays on the pending list with its best
+figure, 25 of 30. The five survivors change no port in any cycle, and
+`signoff/pending` gives the reason for each. The RTL and the draw stay as they
+are.
+
+The release is the tree of commit ba00e73, built by run F7, with its records
+in the commits that follow it. The hand-off files (`make handoff`) were
+written from that clean tree, and their manifest names commit ba00e73 with
+the tree clean. Release 1.0 was the tree of commit fb5356b, built by run F6
+(runs/closure_pass.rst, runs/f6_release.txt). Release 1.1 changes the
+abstract, the timing models' supply pins, the hand-off check, one bench case
+and the ECO's scripts, and leaves the database as it was. The repository
+keeps no tags, so the releases are marked here only.
 
 `signoff/pending` lists what is open, with its figure and cause. The design
 review (doc/design_review.rst) gives each review case with its test and
@@ -107,8 +124,9 @@ design at once.
 The project needs the `signoff` command, which is the project's sign-off, as
 installed on the build machine. It also needs OpenROAD, OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with `read_slang`, sby with Yices, Verilator, Icarus
-Verilog 13, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`). The Python scripts
-use the standard library only.
+Verilog 13, KLayout, Tcl (`tclsh`, for the hand-off check's reading of the
+constraints) and the IHP SG13G2 kit (`$PDK_ROOT`). The Python scripts use the
+standard library only.
 
 ## Use
 
@@ -131,7 +149,7 @@ failed steps.
 | `make finish` | clock tree, routing, ECO, fill, GDS, netlist and parasitics |
 | `make views` | LEF abstract and Liberty views at the slow and fast corners |
 | `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC per mode, pin order and a manifest in `build/handoff` (`RUN=name` names the run) |
-| `make handoff-check` | reads the hand-off views as integration will; `make handoff-selftest` runs it on views spoiled on purpose |
+| `make handoff-check` | reads the hand-off views as integration will: ports, pin edges, supply pins, the abstract's cover of each layer, and port setup and hold against the link budgets; `make handoff-selftest` runs it on views spoiled on purpose |
 | `make low-snr` | the low-SNR branch choice on the model, three cases of three seeds |
 | `make lags-check` | the bench at LAGS = 3 against vectors made for it |
 | `make cell-count` | placed standard cells of the final database, filler apart |
