@@ -87,8 +87,11 @@ written from that clean tree, and their manifest names commit ba00e73 with
 the tree clean. Release 1.0 was the tree of commit fb5356b, built by run F6
 (runs/closure_pass.rst, runs/f6_release.txt). Release 1.1 changes the
 abstract, the timing models' supply pins, the hand-off check, one bench case
-and the ECO's scripts, and leaves the database as it was. The repository
-keeps no tags, so the releases are marked here only.
+and the ECO's scripts, and leaves the database as it was. The timing models
+carry no OCV derating, and each output arc is the latest path at its corner,
+so output hold from the earliest path is not checked (integration notes, Not
+checked). The repository keeps no tags, so the releases are marked here
+only.
 
 `signoff/pending` lists what is open, with its figure and cause. The design
 review (doc/design_review.rst) gives each review case with its test and
