@@ -11,6 +11,7 @@ all: place
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
+include eco/eco1.mk
 
 cases:
 	$(PYTHON) tests/generate_cases.py --lags $(LAGS)

@@ -162,6 +162,13 @@ write.
      - read
      - 0x00000000
      - [15:0] antenna 3, [31:16] antenna 4, from the shadow
+   * - 0x01C
+     - ``CONFIGURATION``
+     - read
+     - 0x12010051
+     - [3:0] ``LAGS``, [7:4] ``ANTENNAS`` (5), [19:8] ``DEPTH``, the window
+       depth in segments (256), [27:24] ``REVISION_MINOR`` (2), [31:28]
+       ``REVISION_MAJOR`` (1); a constant of the build
    * - 0x020 + 4b
      - ``READOUT_b``
      - read
@@ -225,6 +232,12 @@ later fall the bit reads 0 by that second read at the latest.
 
 The sequence number counts result sets from the compute domain's reset, the
 first being 1, and wraps at 2^16. A commit does not clear it.
+
+``CONFIGURATION`` gives software the build's size, so that the number of
+``PROFILE_b_j`` words can be read rather than probed. Its reset value is the
+value that it always reads, in this build with LAGS = 1. The register was added
+in revision 1.2. Before revision 1.2, address 0x01C is unmapped and every access
+to it gets the ERROR response.
 
 Bus protocol
 ------------
