@@ -72,13 +72,27 @@ antenna-selftest:
 		echo "PASS antenna_selftest: the check found the markers of a layout built to fail it"; \
 	else echo "FAIL antenna_selftest: the check did not find the markers of a layout built to fail it"; exit 1; fi
 
-# the whole sign-off: the command on the final database, then the project's own scripts
-# The hand-off views are written before the command runs, because --record rewrites runs/signoff.csv and the
-# manifest must name the checkout as it was. The second make is given the same tree state for that reason.
-signoff: $(FINISH_STAMP) $(VIEWS_STAMP) $(HANDOFF_STAMP)
+# the whole sign-off: the release's database and ECO 1 on top of it, each by the command, then the project's
+# own scripts on each
+# Every hand-off is written before the command runs, because --record rewrites runs/signoff.csv and the
+# manifests must name the checkout as it was. The sub-makes are given the same tree state for that reason.
+# The release's sign-off runs while the ECO is built, and the release's own scripts while the ECO is signed
+# off; the two sign-offs never run together, since each rewrites runs/signoff.csv.
+ECO1_CONFIG := signoff/mendoza_ace_eco1.toml
+
+signoff: $(FINISH_STAMP) $(VIEWS_STAMP) $(HANDOFF_STAMP) $(ECO1_SOURCES_STAMP) $(ECO1_SYNTH_STAMP)
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) > build/logs/signoff.log 2>&1 & release=$$!; \
+	$(MAKE) eco1-handoff RUN=$(RUN) HANDOFF_TREE=$(HANDOFF_TREE) > build/logs/eco1_build.log 2>&1 || status=1; \
+	wait $$release || status=1; \
+	cat build/logs/eco1_build.log build/logs/signoff.log; \
+	[ $$status -eq 0 ] || exit 1; \
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) > build/logs/signoff_eco1.log 2>&1 & eco=$$!; \
 	$(MAKE) -k scan-shift four-state check-floorplan clock-report loop-report pin-order antenna-selftest \
 		antenna-strict cell-count handoff-check handoff-selftest floorplan-picture HANDOFF_TREE=$(HANDOFF_TREE) \
 		|| status=1; \
+	wait $$eco || status=1; \
+	cat build/logs/signoff_eco1.log; \
+	$(MAKE) -k eco1-scan-shift eco1-antenna-strict eco1-cell-count eco1-loop-report handoff-check handoff-selftest \
+		BUILD=$(ECO1_BUILD) HANDOFF_TREE=$(HANDOFF_TREE) || status=1; \
 	exit $$status

@@ -43,8 +43,10 @@ assume that the channelizer launches ``fe_sample`` and captures
 ``fe_estimate`` on the same ``clk`` with 4.64 ns of delay outside the macro in
 each direction, and that the bus fabric leaves 9 ns on every ``ahb_*`` signal.
 Port timing inside the macro counts from the mean clock arrival at its
-registers, so the chip's clock tree should deliver ``clk`` at the macro pin with
-the latency that the Liberty view states.
+registers, so the chip's clock tree should deliver each clock to the macro pin
+ahead of its own registers by about that arrival (Hand-off, Clocks). The
+timing views carry the macro's own 5% OCV, and the chip must not derate the
+macro again.
 
 Resets
 ------
@@ -100,9 +102,11 @@ ports are tied off inside the macro.
 Hand-off
 --------
 
-The figures of this section are from run F7 on commit ba00e73, which built
-the same database as run F6 on commit fb5356b. The hand-off check of F7 read
-the views that ``make handoff`` collected from it.
+The timing figures of this section are from a rebuild of the release
+database in a clean build, 2026-12-23, with the views and the hand-off check
+of this tree. The sign-off's timing checks on that database gave the worst
+slacks of run F7 (setup +0.086 ns, hold +0.032 ns). The other figures are
+from run F7 on commit ba00e73.
 
 The macro is handed over as one set of files, collected by ``make handoff``
 from the final database into ``build/handoff``. Every file is copied or
@@ -120,10 +124,12 @@ set as the chip's tools will and prints one line per check.
      - routed macro with fill, SRAM and standard-cell layouts included
    * - ``mendoza_ace.lef``
      - abstract: outline, signal and supply pins, obstructions
-   * - ``mendoza_ace_slow_1p08V_125C.lib``
-     - timing model at the slow corner (library ``mendoza_ace_slow``)
-   * - ``mendoza_ace_fast_1p32V_m40C.lib``
-     - timing model at the fast corner (library ``mendoza_ace_fast``)
+   * - ``mendoza_ace_slow_1p08V_125C_late.lib``,
+       ``mendoza_ace_slow_1p08V_125C_early.lib``
+     - timing views at the slow corner, for setup and for hold
+   * - ``mendoza_ace_fast_1p32V_m40C_late.lib``,
+       ``mendoza_ace_fast_1p32V_m40C_early.lib``
+     - timing views at the fast corner, for setup and for hold
    * - ``mendoza_ace.v``
      - final netlist without fill, supplies not connected
    * - ``mendoza_ace_slow.spef``, ``mendoza_ace_fast.spef``
@@ -135,11 +141,21 @@ set as the chip's tools will and prints one line per check.
    * - ``manifest.txt``
      - sizes, SHA-256, commit, tree state and run name
 
+The hand-off check finds every signal pin shape of the abstract in the top
+cell of the GDS, on the same layer and at the same place, as a shape of the
+kit's pin datatype with a label of the pin's name on it.
+
 The constraint files are written by the timer from ``sdc/func.sdc`` and
 ``sdc/shift.sdc`` after they are read on the final database. Port delays are
 therefore given against a named register clock pin, and the files need no
 procedure of the block's own flow. The comments that give the reasons for
 each exception stay in the source files.
+
+Each constraint file is read back in a fresh OpenSTA session with the
+netlist, both parasitics files and the standard-cell and SRAM models of both
+corners. The check fails on any warning of that session, which includes an
+object or clock that matches nothing and every finding of ``check_setup``,
+such as an unconstrained endpoint.
 
 Corners
 ~~~~~~~
@@ -147,7 +163,7 @@ Corners
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - Corner
      - Standard cells
      - SRAM model
      - Parasitics
@@ -162,14 +178,81 @@ Corners
        1.32 V, -55 C)
      - ``mendoza_ace_fast.spef`` (coupling and ground capacitance -12%)
 
-Each timing model is written in a session that holds its own corner only,
-with the functional constraints less the port driving cell. The constraints
-carry 5% OCV derating, but ``write_timing_model`` sets derating aside, so the
-arcs of both models have none. The fast model is named after its
-standard-cell conditions. The kit has no SRAM model at -40 C, so the SRAM
-inside it is timed at -55 C. Each model states its supply voltage in its
-voltage map (1.08 V slow, 1.32 V fast). There is no typical-corner model and
-no model of the scan shift mode.
+The fast views are named after their standard-cell conditions. The kit has
+no SRAM model at -40 C, so the SRAM inside them is timed at -55 C. Each view
+states its supply voltage in its voltage map (1.08 V slow, 1.32 V fast).
+There is no typical-corner view and no view of the scan shift mode.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner has two timing views. Chip timing reads the late view for setup
+and the early view for hold, at the same corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Library
+     - Serves
+   * - ``mendoza_ace_slow_1p08V_125C_late.lib``
+     - ``mendoza_ace_slow_late``
+     - setup at the slow corner
+   * - ``mendoza_ace_slow_1p08V_125C_early.lib``
+     - ``mendoza_ace_slow_early``
+     - hold at the slow corner
+   * - ``mendoza_ace_fast_1p32V_m40C_late.lib``
+     - ``mendoza_ace_fast_late``
+     - setup at the fast corner
+   * - ``mendoza_ace_fast_1p32V_m40C_early.lib``
+     - ``mendoza_ace_fast_early``
+     - hold at the fast corner
+
+In OpenSTA the pair of a corner is read as ``read_liberty -corner slow -max``
+with the late view and ``read_liberty -corner slow -min`` with the early view.
+The two views of a corner give the same setup, hold, recovery and removal
+requirements at every input and the same clock tree delays. They differ only
+at the outputs, where the late view gives each output's latest
+clock-to-output time and transition and the early view its earliest.
+
+The views are written from the block's own timing, one corner to a session,
+on the final database with its extracted parasitics and the functional
+constraints. They keep the sign-off's 5% OCV derating, which those
+constraints state as ``set_timing_derate`` on cell and net delays: late paths
+are derated by 1.05 and early paths by 0.95. A setup requirement thus takes
+the derated late data path against the derated early clock path, and a hold
+requirement the early data path against the late clock path. The chip must
+therefore not derate the macro again. Its own derating must leave the macro
+instance out, for example with ``set_timing_derate -early 1.0 -cell_delay``
+and ``set_timing_derate -late 1.0 -cell_delay`` on that instance after the
+chip-wide derates.
+
+Every figure counts from the macro pins. Setup and hold requirements are
+taken against the clock pin and include the clock tree inside the macro.
+Clock-to-output times run from the clock pin to the output pin. The chip's
+driving cells and loads are not counted in them, since the chip times those
+itself. The chip must time the macro with a propagated clock. With an ideal
+clock, OpenSTA takes the macro's registers as the clock's sinks and moves the
+clock pin ahead by the macro's clock tree delay.
+
+The tables hold each pin's own link point, the slew that ``sg13g2_buf_4``
+gives at that pin and a 20 fF load, as the functional constraints state them.
+Input requirements are tables over the clock pin's transition and the data
+pin's transition, and output times and transitions are tables over the clock
+pin's transition and the output load. Transitions run from a quarter of the
+pin's link slew to 16 times it (4 times on the clock), and loads from 5 fF to
+320 fF. An output's load index also holds the pin's own capacitance, which
+is the wire inside the macro, because the chip's timer adds it to the load.
+Each point of a table is taken with every input at the same multiple of its
+own link slew.
+
+Inputs that no logic reads (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``
+and the unused bits of ``ahb_hwdata``) have no arcs. ``scan_en`` and
+``scan_mode`` have none either, since the views are made with both held at 0.
+``rst_n`` is asynchronous and has no arc. Its flight to the reset
+synchronizers is bounded inside the macro. ``ahb_hresetn`` has recovery and
+removal arcs against ``hclk`` for its rising edge, which releases the register
+block, and setup and hold arcs for its falling edge.
 
 SRAM models
 ~~~~~~~~~~~
@@ -182,81 +265,169 @@ characterized by the block. The following rest on them: the SRAM read and
 write paths inside the macro and the hold repair at the SRAM inputs, the
 memory clock branch and therefore the clock insertion delays below, and the
 SRAM share of the workload's power and of the IR drop, which use the typical
-model. None of the port arcs in the timing models passes through an SRAM.
+model. None of the port arcs in the timing views passes through an SRAM.
 
 Clocks
 ~~~~~~
 
 ``clk`` and ``hclk`` each enter at one pin and are buffered inside the macro.
-The timing models state each clock's insertion delay from its pin to the
-registers as ``min_clock_tree_path`` and ``max_clock_tree_path``. The chip's
-clock tree should deliver each clock to the macro pin earlier than to the
-partner's registers by about that delay, because the port budgets count from
-the macro's mean register clock arrival.
+The timing views state each clock's delay from its pin to the registers as
+``min_clock_tree_path`` (earliest register, early derate) and
+``max_clock_tree_path`` (latest register, late derate). The port budgets
+count from the macro's mean register clock arrival, which the sign-off
+measures with the link's driver on the clock pin. The chip's clock tree
+should therefore deliver each clock to the macro pin earlier than to the
+partner's registers by about that mean arrival.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Insertion, slow (min, max)
-     - Insertion, fast (min, max)
-     - Port skew, slow
+     - Corner
+     - Clock tree delay in the views (min, max)
+     - Mean register arrival (sign-off)
+     - Port skew (sign-off)
    * - ``clk``
-     - 1.64, 2.14 ns
-     - 0.70, 0.93 ns
+     - slow
+     - 1.662, 2.354 ns
+     - 2.092 ns
      - 0.171 ns
+   * - ``clk``
+     - fast
+     - 0.687, 0.998 ns
+     - 0.859 ns
+     - 0.071 ns
    * - ``hclk``
-     - 0.87, 1.04 ns
-     - 0.38, 0.44 ns
+     - slow
+     - 0.906, 1.177 ns
+     - 1.114 ns
      - 0.098 ns
+   * - ``hclk``
+     - fast
+     - 0.377, 0.482 ns
+     - 0.464 ns
+     - 0.036 ns
+
+The clock tree delays are those of a rising clock at the pin's link slew
+(0.248 ns on ``clk`` and 0.160 ns on ``hclk`` at the slow corner, 0.075 ns
+and 0.055 ns at the fast corner), which ``sg13g2_buf_4`` gives into the
+149 fF and 86 fF that the two clock pins present.
 
 Port timing
 ~~~~~~~~~~~
 
-The timing models give each input a setup and hold value and each output a
-clock-to-output table over its load, all against the clock pin and with the
-clock insertion delay included. The input values are single numbers for an
-ideal transition at the pin. Inputs that no logic reads (``ahb_hburst``,
-``ahb_hprot``, ``ahb_htrans[0]`` and the unused bits of ``ahb_hwdata``) have
-no arcs. ``scan_en`` and ``scan_mode`` have none either, since the models are
-made with both held at 0.
-
-The hand-off check holds the slow model to the link budgets for setup. The
-chip leaves the macro the period less the budget outside it and less the
-setup uncertainty, which is 2.29 ns of ``clk`` for ``fe_*`` and 10.4 ns of
-``hclk`` for ``ahb_*``. It takes the largest insertion delay for inputs and
-the smallest for outputs, and the 20 fF load of the specification.
-
-For hold the check takes the fast model against the minimum input and output
-delays of the functional constraints, which are 0 ns on every ``fe_*`` and
-``ahb_*`` port, and the hold uncertainty of 50 ps. It uses each input's hold
-value and each output's shorter clock-to-output at 20 fF, with the smallest
-fast-corner insertion delay for inputs and the largest for outputs.
+The arcs at the link point are given below, as the worst port of each group
+in each view. The input figures are requirements against the clock pin, the
+same in both views of a corner. A negative setup requirement means that the
+data may arrive that much after the clock edge at the pin, and a hold
+requirement that it must stay that long after the edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Clock
-     - Budget outside
-     - Worst input setup slack, slow
-     - Worst output setup slack, slow
-     - Worst input hold slack, fast
-     - Worst output hold slack, fast
+     - Corner
+     - Input setup, worst
+     - Input hold, worst
+     - Clock-to-output, latest
+     - Clock-to-output, earliest
    * - ``fe_*``
-     - ``clk``
-     - 4.64 ns
-     - +0.787 ns at ``fe_sample[66]``
-     - +0.214 ns at ``fe_estimate[24]``
-     - +0.074 ns at ``fe_sample[8]``
-     - +0.157 ns at ``fe_estimate[50]``
+     - slow
+     - -0.590 ns at ``fe_sample[66]``
+     - 1.535 ns at ``fe_sample[8]``
+     - 3.979 ns at ``fe_estimate[24]``
+     - 2.779 ns at ``fe_estimate[50]``
+   * - ``fe_*``
+     - fast
+     - -0.261 ns at ``fe_sample[66]``
+     - 0.633 ns at ``fe_sample[8]``
+     - 1.479 ns at ``fe_estimate[24]``
+     - 1.092 ns at ``fe_estimate[50]``
    * - ``ahb_*``
-     - ``hclk``
-     - 9.0 ns
-     - +6.577 ns at ``ahb_hresetn``
-     - +3.324 ns at ``ahb_hrdata[12]``
-     - +0.065 ns at ``ahb_hwdata[2]``
-     - +0.340 ns at ``ahb_hreadyout``
+     - slow
+     - 2.953 ns at ``ahb_hresetn`` (recovery)
+     - 0.664 ns at ``ahb_hwdata[5]``
+     - 8.401 ns at ``ahb_hrdata[12]``
+     - 1.997 ns at ``ahb_hrdata[28]``
+   * - ``ahb_*``
+     - fast
+     - 1.034 ns at ``ahb_hresetn`` (recovery)
+     - 0.303 ns at ``ahb_hwdata[2]``
+     - 2.821 ns at ``ahb_hrdata[12]``
+     - 0.781 ns at ``ahb_hrdata[28]``
+
+The hand-off check holds every arc of every view to the block's own timing.
+It times the block in OpenSTA sessions of its own, one corner at a time, on
+the final database with the extracted parasitics and the hand-off constraints
+``mendoza_ace_func.sdc``, so with the sign-off's derates. The slews that the
+constraints' driving cell gives at the inputs and the constraints' output
+loads are read first. The worst path of every port, rising and falling,
+latest and earliest, is then timed with those slews at the pins and read
+from the pins, leaving out the driving cell's own delay. Each view is timed
+the same way in a wrapper netlist whose ports meet the macro pins. The
+setup, hold, recovery and removal requirements, clock-to-output times, output
+transitions and clock tree delays of each view must be within 10 ps of the
+block's own, and each view must have exactly the arcs that the block times.
+The worst difference was under 0.1 ps in every view, since both sides come
+from the same timer on the same database.
+
+The check also holds the views to the link budgets. For setup it takes the
+late view of each corner against the period less the budget outside the
+macro and the setup uncertainty, which is 2.29 ns of ``clk`` for ``fe_*`` and
+10.4 ns of ``hclk`` for ``ahb_*``. For hold it takes the early view of each
+corner against the minimum input and output delays of
+``mendoza_ace_func.sdc``, as OpenSTA reads them (0 ns on every ``fe_*`` and
+``ahb_*`` port), and the hold uncertainty of 50 ps. Since the chip delivers
+the clock to the macro pin ahead of its own registers by about the insertion
+delay, each slack takes the insertion delay that hurts: the largest for a
+capture inside the macro (input setup), the smallest for a launch (output
+setup), and the reverse for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Corner
+     - Input setup slack
+     - Output setup slack
+     - Input hold slack
+     - Output hold slack
+   * - ``fe_*``
+     - slow
+     - +0.526 ns at ``fe_sample[66]``
+     - -0.027 ns at ``fe_estimate[24]``
+     - +0.077 ns at ``fe_sample[8]``
+     - +0.376 ns at ``fe_estimate[50]``
+   * - ``fe_*``
+     - fast
+     - +1.553 ns at ``fe_sample[66]``
+     - +1.498 ns at ``fe_estimate[24]``
+     - +0.004 ns at ``fe_sample[8]``
+     - +0.043 ns at ``fe_estimate[50]``
+   * - ``ahb_*``
+     - slow
+     - +6.270 ns at ``ahb_hresetn``
+     - +2.905 ns at ``ahb_hrdata[12]``
+     - +0.192 ns at ``ahb_hwdata[5]``
+     - +0.770 ns at ``ahb_hrdata[28]``
+   * - ``ahb_*``
+     - fast
+     - +8.884 ns at ``ahb_hresetn``
+     - +7.957 ns at ``ahb_hrdata[12]``
+     - +0.024 ns at ``ahb_hwdata[2]``
+     - +0.248 ns at ``ahb_hrdata[28]``
+
+The output setup slack of ``fe_estimate[24]`` at the slow corner is negative,
+so this check fails on the delivered views. It assumes that the chip delivers
+``clk`` only 1.662 ns ahead of its own registers, the earliest register's
+early-derated delay, while the latest clock-to-output already carries the
+late derate on the launching register's clock path. The sign-off's own output
+setup slack of the same port, counted from the mean register arrival, is
++0.359 ns. From the same figures, the views meet every link budget at a
+corner when the chip delivers ``clk`` between 1.689 and 2.729 ns ahead of its
+registers at the slow corner and between 0.683 and 1.042 ns at the fast
+corner, and ``hclk`` between 0.714 and 1.947 ns and between 0.353 and
+0.731 ns. The mean register arrivals under Clocks lie inside these ranges.
 
 Supplies and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,7 +443,7 @@ The macro's own static drop from its TopMetal1 pins was 0.92 mV (0.077%) on ``VD
 and 0.63 mV (0.053%) on ``VSS`` at 67.09 mW of workload power, against its share of
 0.5% (6 mV) given under Power above. These figures use the typical SRAM model and are estimates.
 
-Each timing model gives ``VDD`` and ``VSS`` as ``pg_pin`` groups of type
+Each timing view gives ``VDD`` and ``VSS`` as ``pg_pin`` groups of type
 ``primary_power`` and ``primary_ground``, at the supply voltage of its corner,
 and every signal pin names them as its related power and ground pins. The
 abstract gives them as ``USE POWER`` and ``USE GROUND``.
@@ -298,22 +469,20 @@ Reset and test
 
 The reset sequence is given under Resets and the scan chains under Test
 above. ``scan_en`` and ``scan_mode`` must be held at 0 in functional
-operation, which the timing models assume. The shift mode has no timing
-model, so the chip times shift with ``mendoza_ace_shift.sdc``, the netlist
+operation, which the timing views assume. The shift mode has no timing
+view, so the chip times shift with ``mendoza_ace_shift.sdc``, the netlist
 and the parasitics.
 
 Not checked
 ~~~~~~~~~~~
 
-- OCV derating at the ports, since the models carry none.
-- Output hold from the earliest path. ``write_timing_model`` writes one
-  clock-to-output arc per output, from the latest path at the fast corner,
-  so an output that several paths reach (such as ``ahb_hrdata``) can change
-  earlier than the fast model states.
+- The table points away from the link's own point. The check compares each
+  view with the block at the link's driver and load only.
+- Slews that differ from input to input. Each table point is taken with
+  every input at the same multiple of its own link slew, and where paths
+  from two inputs meet, the timer keeps the slower slew.
 - Pin access by a chip router. The check finds every pin clear of
   obstructions and on the outline, but routes nothing to it.
-- Input constraints for a real transition at the pin, since the models give
-  single values for an ideal edge.
-- The GDS against the abstract, beyond its checksum.
-- The written constraint files read back on the netlist and parasitics.
-- Any corner between slow and fast, and the shift mode as a timing model.
+- The GDS against the abstract beyond the signal pins. The supply straps
+  and the obstructions are not compared with the layout.
+- Any corner between slow and fast, and the shift mode as a timing view.

@@ -68,6 +68,22 @@ $(ECO1_FINISH_STAMP): $(ECO1_STAMP)
 		status=$$?; grep '^finish' $(CURDIR)/build/logs/eco1_finish.log; exit $$status
 	touch $@
 
+# views and hand-off of the ECO database
+# The hand-off of release 1.2 is written from the ECO's tree, as a finished build under its own keys.
+ECO1_VIEWS_KEY := $(call chain_hash,$(ECO1_FINISH_KEY) $(call content_hash,$(VIEWS_INPUTS)))
+ECO1_VIEWS_STAMP = $(ECO1_TREE)/build/views/.key-$(ECO1_VIEWS_KEY)
+
+.PHONY: eco1-views eco1-handoff
+
+eco1-views: $(ECO1_VIEWS_STAMP)
+
+$(ECO1_VIEWS_STAMP): $(ECO1_FINISH_STAMP)
+	$(call write_views,$(ECO1_TREE),eco1_views)
+	touch $@
+
+eco1-handoff: $(ECO1_VIEWS_STAMP)
+	$(MAKE) handoff BUILD=$(ECO1_TREE)/build RUN=$(RUN) HANDOFF_TREE=$(HANDOFF_TREE)
+
 # the project's own scripts on the ECO database
 # The ECO moves no register, clock buffer or pin, so the scan chains and clock trees are those of the
 # release. The scan shift still runs on the new netlist, and the strict antenna check on the new GDS.

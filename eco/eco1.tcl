@@ -114,9 +114,38 @@ move_load $error_input $error_next
 
 # data phase
 # A read of the word drives the set bits of CONFIGURATION (0x12010051) onto the read data, where the old read
-# mux gives 0 for that index.
+# mux gives 0 for that index. A register output that already drives Liberty's fanout limit of 8 (data_index
+# bits 0 and 1) gets a buffer, which takes over the register's scan output load and feeds the new gate, so
+# that no functional path of the release changes.
+proc input_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
 proc register_outputs {args} {
-    return [lmap name $args {[register_output $name] getNet}]
+    set nets {}
+    foreach name $args {
+        set net [[register_output $name] getNet]
+        if {[input_loads $net] >= 8} {
+            set scan_loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend scan_loads $iterm
+                }
+            }
+            if {[llength $scan_loads] != 1} {
+                error "eco1: $name drives [llength $scan_loads] scan inputs"
+            }
+            set net [add_gate [string map {[ _ ] {}} $name]_buffer sg13g2_buf_1 [list $net]]
+            move_load [lindex $scan_loads 0] $net
+        }
+        lappend nets $net
+    }
+    return $nets
 }
 set index_high [add_gate index_high sg13g2_nor4_1 [register_outputs data_index\[9\] data_index\[8\] data_index\[7\] data_index\[6\]]]
 set index_middle [add_gate index_middle sg13g2_nor4_1 [register_outputs data_index\[5\] data_index\[4\] data_index\[3\] data_write]]

@@ -6,7 +6,7 @@ CTS_INPUTS = flow/common.tcl flow/backend.tcl flow/cts.tcl sdc/func.sdc
 ROUTE_INPUTS = flow/common.tcl flow/backend.tcl flow/route.tcl sdc/func.sdc
 ECO_INPUTS = flow/common.tcl flow/backend.tcl flow/eco.tcl sdc/func.sdc sdc/shift.sdc
 FINISH_INPUTS = flow/common.tcl flow/backend.tcl flow/finish.tcl sdc/func.sdc
-VIEWS_INPUTS = flow/views.tcl sdc/func.sdc scripts/handoff_abstract_obstructions.py scripts/handoff_liberty_supplies.py
+VIEWS_INPUTS = flow/views.tcl sdc/func.sdc scripts/handoff_abstract_obstructions.py scripts/handoff_liberty_views.py
 
 CTS_KEY := $(call chain_hash,$(PLACE_KEY) $(call content_hash,$(CTS_INPUTS)))
 ROUTE_KEY := $(call chain_hash,$(CTS_KEY) $(call content_hash,$(ROUTE_INPUTS)))
@@ -61,18 +61,39 @@ $(FINISH_STAMP): $(ECO_STAMP)
 		status=$$?; grep '^finish' build/logs/finish.log; exit $$status
 	touch $@
 
-# abstract and timing views, one session for each corner, then supplies and obstructions completed
-$(VIEWS_STAMP): $(FINISH_STAMP)
-	rm -rf build/views
-	mkdir -p build/views build/logs
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > build/logs/views_slow.log 2>&1
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > build/logs/views_fast.log 2>&1
-	grep '^views' build/logs/views_slow.log build/logs/views_fast.log
-	$(PYTHON) scripts/handoff_abstract_obstructions.py build/views/written/mendoza_ace.lef build/views/mendoza_ace.lef
+# abstract and timing views
+# Each corner takes two sessions, one for the slews of the link's driver and one for the arcs, and gives an early
+# view for hold and a late view for setup. The two corners run side by side. The abstract's obstructions are completed afterwards. The steps run
+# in the folder $(1), which holds the final database under build/, so that the ECO's databases get the same
+# views; $(2) names their logs.
+define write_views
+	rm -rf $(1)/build/views
+	mkdir -p $(1)/build/views build/logs
+	jobs=""; \
 	for corner in slow fast; do \
-		$(PYTHON) scripts/handoff_liberty_supplies.py build/views/written/mendoza_ace_$$corner.lib \
-			build/views/mendoza_ace_$$corner.lib || exit 1; \
-	done
+		{ (cd $(1) && VIEW_CORNER=$$corner VIEW_STEP=link $(OPENROAD) flow/views.tcl) \
+			> build/logs/$(2)_link_$$corner.log 2>&1 \
+		&& (cd $(1) && VIEW_CORNER=$$corner VIEW_STEP=arcs $(OPENROAD) flow/views.tcl) \
+			> build/logs/$(2)_$$corner.log 2>&1; } & \
+		jobs="$$jobs $$!"; \
+	done; \
+	status=0; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -n 5 build/logs/$(2)_*.log; exit 1; fi
+	grep -h '^views' build/logs/$(2)_link_slow.log build/logs/$(2)_slow.log build/logs/$(2)_link_fast.log \
+		build/logs/$(2)_fast.log
+	$(PYTHON) scripts/handoff_abstract_obstructions.py $(1)/build/views/written/mendoza_ace.lef \
+		$(1)/build/views/mendoza_ace.lef
+	$(PYTHON) scripts/handoff_liberty_views.py $(1)/build/views/arcs_slow.txt \
+		$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib slow $(1)/build/views/mendoza_ace_slow_early.lib \
+		$(1)/build/views/mendoza_ace_slow_late.lib
+	$(PYTHON) scripts/handoff_liberty_views.py $(1)/build/views/arcs_fast.txt \
+		$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib fast $(1)/build/views/mendoza_ace_fast_early.lib \
+		$(1)/build/views/mendoza_ace_fast_late.lib
+endef
+
+$(VIEWS_STAMP): $(FINISH_STAMP)
+	$(call write_views,.,views)
 	touch $@
 
 clock-report: $(FINISH_STAMP)

@@ -32,8 +32,10 @@ $(HANDOFF_STAMP): $(HANDOFF_FINAL_STAMP) $(HANDOFF_VIEWS_STAMP)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF) $(BUILD)/logs
 	cp $(BUILD)/final/mendoza_ace.gds $(BUILD)/final/mendoza_ace.v $(BUILD)/views/mendoza_ace.lef $(HANDOFF)/
-	cp $(BUILD)/views/mendoza_ace_slow.lib $(HANDOFF)/mendoza_ace_slow_1p08V_125C.lib
-	cp $(BUILD)/views/mendoza_ace_fast.lib $(HANDOFF)/mendoza_ace_fast_1p32V_m40C.lib
+	for view in early late; do \
+		cp $(BUILD)/views/mendoza_ace_slow_$$view.lib $(HANDOFF)/mendoza_ace_slow_1p08V_125C_$$view.lib; \
+		cp $(BUILD)/views/mendoza_ace_fast_$$view.lib $(HANDOFF)/mendoza_ace_fast_1p32V_m40C_$$view.lib; \
+	done
 	cp $(BUILD)/final/parasitics/mendoza_ace_slow.spef $(BUILD)/final/parasitics/mendoza_ace_fast.spef $(HANDOFF)/
 	for mode in func shift; do \
 		MODE=$$mode BUILD=$(BUILD) $(OPENROAD) scripts/handoff_sdc.tcl > $(BUILD)/logs/handoff_sdc_$$mode.log 2>&1 \
@@ -50,27 +52,38 @@ handoff-check: $(HANDOFF_STAMP)
 	$(PYTHON) scripts/handoff_check.py $(HANDOFF) $(BUILD)/final $(BUILD)/handoff_check
 
 # the check on a copy with a Liberty pin removed, a LEF pin moved to the wrong edge, the old obstructions that
-# left the south strip open, a supply given as a signal pin and an input hold arc 1 ns longer
+# left the south strip open, a supply given as a signal pin, an input hold arc 1 ns longer and the ahb_hrdata
+# clock-to-output arcs of release 1.1's fast view, which gave the latest path where hold needs the earliest, a
+# GDS pin label renamed, a functional constraint on a port that does not exist and the shift constraints
+# without hclk
 handoff-selftest: $(HANDOFF_STAMP)
-	rm -rf $(BUILD)/handoff_bad
-	$(PYTHON) scripts/handoff_bad_views.py $(HANDOFF) $(BUILD)/handoff_bad
+	rm -rf $(BUILD)/handoff_bad $(BUILD)/handoff_release_1_1
+	OUT=$(BUILD)/handoff_release_1_1 BUILD=$(BUILD) $(OPENROAD) scripts/handoff_timing_model.tcl \
+		> $(BUILD)/logs/handoff_timing_model.log 2>&1 || { tail -n 5 $(BUILD)/logs/handoff_timing_model.log; exit 1; }
+	$(PYTHON) scripts/handoff_bad_views.py $(HANDOFF) $(BUILD)/handoff_bad $(BUILD)/handoff_release_1_1/mendoza_ace_fast.lib
 	bash scripts/handoff_manifest.sh $(BUILD)/handoff_bad selftest $(HANDOFF_VIEWS_KEY) $(HANDOFF_TREE)
 	$(PYTHON) scripts/handoff_check.py $(BUILD)/handoff_bad $(BUILD)/final $(BUILD)/handoff_bad_check \
 		> $(BUILD)/handoff_bad_check.txt; echo "exit $$?" >> $(BUILD)/handoff_bad_check.txt
 	cat $(BUILD)/handoff_bad_check.txt
 	if grep -q '^exit [1-9]' $(BUILD)/handoff_bad_check.txt \
-		&& grep -q '^FAIL ports liberty fast (sta): .*fe_sample_valid' $(BUILD)/handoff_bad_check.txt \
-		&& grep -q '^FAIL ports liberty fast (yosys): .*fe_sample_valid' $(BUILD)/handoff_bad_check.txt \
+		&& grep -q '^FAIL ports liberty fast early (sta): .*fe_sample_valid' $(BUILD)/handoff_bad_check.txt \
+		&& grep -q '^FAIL ports liberty fast early (yosys): .*fe_sample_valid' $(BUILD)/handoff_bad_check.txt \
 		&& grep -q '^FAIL pin edges: .*ahb_hsel' $(BUILD)/handoff_bad_check.txt \
 		&& [ $$(grep -c '^FAIL abstract cover \(Metal[1-5]\|TopMetal1\): .* open within 0 0 ' \
 			$(BUILD)/handoff_bad_check.txt) -eq 6 ] \
 		&& grep -q '^FAIL pin access: .*under an obstruction' $(BUILD)/handoff_bad_check.txt \
-		&& grep -q '^FAIL supply pins liberty slow: VDD is a signal pin' $(BUILD)/handoff_bad_check.txt \
-		&& grep -q '^FAIL port hold fe_\*: negative hold slack: input .* at fe_sample\[5\]$$' \
+		&& grep -q '^FAIL supply pins liberty slow late: VDD is a signal pin' $(BUILD)/handoff_bad_check.txt \
+		&& grep -q '^FAIL arcs fast early: .*ahb_hrdata\[[0-9]*\] earliest clock-to-output ([a-z]*) [0-9.]* ns in the view' \
 			$(BUILD)/handoff_bad_check.txt \
-		&& [ $$(grep -c '^FAIL' $(BUILD)/handoff_bad_check.txt) -eq 12 ]; then \
-		echo "PASS handoff_selftest: the check failed on exactly the five spoils"; \
-	else echo "FAIL handoff_selftest: the check did not fail on exactly the five spoils"; \
+		&& grep -q '^FAIL port hold fe_\* fast: negative hold slack: input .* at fe_sample\[5\]' \
+			$(BUILD)/handoff_bad_check.txt \
+		&& grep -q '^FAIL pin shapes: .*no label scan_in\[3\] on its Metal3 shape .*(labelled scan_in\[16\])' \
+			$(BUILD)/handoff_bad_check.txt \
+		&& grep -q "^FAIL sdc readback func: .*port 'fe_sample_ready' not found" $(BUILD)/handoff_bad_check.txt \
+		&& grep -q "^FAIL sdc readback shift: .*clock 'hclk' not found" $(BUILD)/handoff_bad_check.txt \
+		&& [ $$(grep -c '^FAIL' $(BUILD)/handoff_bad_check.txt) -eq 16 ]; then \
+		echo "PASS handoff_selftest: the check failed on exactly the nine spoils"; \
+	else echo "FAIL handoff_selftest: the check did not fail on exactly the nine spoils"; \
 		exit 1; fi
 
 # floorplan picture for the README

@@ -2,9 +2,12 @@ import re
 import sys
 from pathlib import Path
 
-# run as: python3 scripts/handoff_bad_views.py HANDOFF_FOLDER BAD_FOLDER
+import handoff_readback
+
+# run as: python3 scripts/handoff_bad_views.py HANDOFF_FOLDER BAD_FOLDER RELEASE_1_1_FAST_LIBERTY
 good = Path(sys.argv[1]).resolve()
 bad = Path(sys.argv[2])
+old_fast = Path(sys.argv[3])
 bad.mkdir(parents=True)
 for path in good.iterdir():
     if path.name != "manifest.txt":
@@ -24,21 +27,42 @@ def spoil(name, text):
     (bad / name).write_text(text)
 
 
-# fast Liberty without fe_sample_valid, and with the hold arc of fe_sample[5] 1 ns longer
-name = "mendoza_ace_fast_1p32V_m40C.lib"
+# early fast Liberty without fe_sample_valid, with the hold arc of fe_sample[5] 1 ns longer, and with the
+# clock-to-output arcs of ahb_hrdata from the fast view of release 1.1, which came from the latest path
+name = "mendoza_ace_fast_1p32V_m40C_early.lib"
 text = (good / name).read_text()
 start = text.index('pin("fe_sample_valid")')
 text = text[:start] + text[group_end(text, start):]
 start = text.index('pin("fe_sample[5]")')
-end = group_end(text, start)
-hold = r"timing\(\) \{\s*related_pin : \"clk\";\s*timing_type : hold_rising;.*?\n      \}\n"
-arc = re.search(hold, text[start:end], re.S)
-longer = re.sub(r'values\("([-0-9.]+)"\)', lambda value: f'values("{float(value.group(1)) + 1.0:.5f}")', arc.group(0))
-text = text[:start] + text[start:end].replace(arc.group(0), longer) + text[end:]
+pin = text[start:group_end(text, start)]
+hold = re.search(r"timing\(\) \{\s*related_pin : \"clk\";\s*timing_type : hold_rising;", pin)
+arc = pin[hold.start():group_end(pin, hold.start())]
+longer = re.sub(r"values\((.*?)\);", lambda values: re.sub(r"-?\d+\.\d+", lambda value: f"{float(value.group(0)) + 1.0:.5f}",
+                                                         values.group(0)), arc, flags=re.S)
+text = text.replace(pin, pin.replace(arc, longer))
+released = old_fast.read_text()
+output_arc = r"timing\(\) \{\s*related_pin : \"hclk\";\s*timing_type : rising_edge;"
+copied = 0
+for bit in range(32):
+    pin = f'pin("ahb_hrdata[{bit}]")'
+    old_start = released.index(pin)
+    old_pin = released[old_start:group_end(released, old_start)]
+    old_arc = re.search(output_arc, old_pin)
+    start = text.index(pin)
+    new_pin = text[start:group_end(text, start)]
+    new_arc = re.search(output_arc, new_pin)
+    replaced = new_pin.replace(new_pin[new_arc.start():group_end(new_pin, new_arc.start())],
+                               old_pin[old_arc.start():group_end(old_pin, old_arc.start())])
+    text = text.replace(new_pin, replaced)
+    copied += 1
+templates = "".join(f"  {match.group(0)}\n" for match in re.finditer(r"lu_table_template\(template_\d+\) \{[^}]*\}",
+                                                                     released))
+first = text.index("  lu_table_template(")
+text = text[:first] + templates + text[first:]
 spoil(name, text)
 
-# slow Liberty with VDD given as a signal input
-name = "mendoza_ace_slow_1p08V_125C.lib"
+# late slow Liberty with VDD given as a signal input
+name = "mendoza_ace_slow_1p08V_125C_late.lib"
 text = (good / name).read_text()
 power = re.search(r'( *)pg_pin\("VDD"\) \{.*?\n\1\}\n', text, re.S)
 pad = power.group(1)
@@ -60,6 +84,7 @@ strip = "".join(f"    LAYER {layer} ;\n     RECT  0 10.71 {width} {height} ;\n" 
 strip = f"  OBS\n{strip}  END\n"
 text = re.sub(r"^  OBS\n.*?^  END\n", lambda match: strip, text, count=1, flags=re.M | re.S)
 spoil(name, text)
-print(f"handoff selftest: {bad} without fe_sample_valid and with a hold arc of fe_sample[5] 1 ns longer in the fast "
-      f"Liberty, with VDD as a signal pin in the slow Liberty, and with ahb_hsel on the south edge and the old "
-      f"obstructions in the abstract")
+print(f"handoff selftest: {bad} without fe_sample_valid, with a hold arc of fe_sample[5] 1 ns longer and with the "
+      f"release 1.1 clock-to-output arcs of {copied} ahb_hrdata bits in the early fast Liberty, with VDD as a signal "
+      f"pin in the late slow Liberty, and with ahb_hsel on the south edge and the old obstructions in the abstract")
+print(f"handoff selftest: {bad} also with {handoff_readback.spoil(bad)}")

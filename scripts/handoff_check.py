@@ -6,6 +6,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+import handoff_readback
+
 # run as: python3 scripts/handoff_check.py HANDOFF_FOLDER FINAL_FOLDER WORK_FOLDER
 handoff = Path(sys.argv[1])
 final = Path(sys.argv[2])
@@ -18,8 +20,10 @@ views = {
     "netlist": "mendoza_ace.v",
     "lef": "mendoza_ace.lef",
     "gds": "mendoza_ace.gds",
-    "slow": "mendoza_ace_slow_1p08V_125C.lib",
-    "fast": "mendoza_ace_fast_1p32V_m40C.lib",
+    "slow late": "mendoza_ace_slow_1p08V_125C_late.lib",
+    "slow early": "mendoza_ace_slow_1p08V_125C_early.lib",
+    "fast late": "mendoza_ace_fast_1p32V_m40C_late.lib",
+    "fast early": "mendoza_ace_fast_1p32V_m40C_early.lib",
     "spef slow": "mendoza_ace_slow.spef",
     "spef fast": "mendoza_ace_fast.spef",
     "sdc func": "mendoza_ace_func.sdc",
@@ -150,19 +154,7 @@ def numbers(items, name):
     return [float(value) for value in ",".join(found[0]).replace(" ", "").split(",") if value]
 
 
-def table_at(group, load):
-    values = numbers(group[3], "values")
-    if group[2] == ["scalar"]:
-        return values[0]
-    index = numbers(group[3], "index_1")
-    need(len(index) == len(values) and index[0] <= load <= index[-1], f"load {load} pF outside the table")
-    for step in range(len(index) - 1):
-        if index[step] <= load <= index[step + 1]:
-            fraction = (load - index[step]) / (index[step + 1] - index[step])
-            return values[step] + fraction * (values[step + 1] - values[step])
-
-
-def liberty_cell(path, corner):
+def liberty_cell(path, view):
     tokens = liberty_tokens(path.read_text())
     items, position = liberty_group(tokens + ["}"], 0)
     need(position == len(tokens) + 1, "text after the library group")
@@ -180,9 +172,9 @@ def liberty_cell(path, corner):
     for bus in groups(cells[0][3], "bus"):
         for pin in groups(bus[3], "pin"):
             pins[pin[2][0]] = pin[3]
-            buses[corner][pin[2][0]] = bus[3]
-    library_items[corner] = library
-    cell_items[corner] = cells[0][3]
+            buses[view][pin[2][0]] = bus[3]
+    library_items[view] = library
+    cell_items[view] = cells[0][3]
     return pins
 
 
@@ -268,29 +260,32 @@ def supply_warnings(log):
     return "no warning on the supply groups"
 
 
-def read_sta(corner):
-    dump = work / f"sta_{corner}.txt"
-    run(["sta", "-no_init", "-no_splash", "-exit", str(scripts / "handoff_liberty.tcl")], f"sta_{corner}.log",
-        {"LIBERTY": str(handoff / views[corner]), "DUMP": str(dump)}, dump)
-    quiet = supply_warnings(f"sta_{corner}.log")
+def read_sta(view):
+    label = view.replace(" ", "_")
+    dump = work / f"sta_{label}.txt"
+    run(["sta", "-no_init", "-no_splash", "-exit", str(scripts / "handoff_liberty.tcl")], f"sta_{label}.log",
+        {"LIBERTY": str(handoff / views[view]), "DUMP": str(dump)}, dump)
+    quiet = supply_warnings(f"sta_{label}.log")
     pins = {}
     for line in dump.read_text().splitlines():
         name, direction = tcl_words(line)
         pins[name] = direction
     bits = {name: direction for name, direction in pins.items() if "[" in name or not any(
         other.startswith(name + "[") for other in pins)}
-    tool_ports[f"{corner} (sta)"] = bits_to_ports(bits)
-    return f"{views[corner]} read, {len(tool_ports[f'{corner} (sta)'])} ports, {quiet}"
+    tool_ports[(view, "sta")] = bits_to_ports(bits)
+    return f"{views[view]} read, {len(tool_ports[(view, 'sta')])} ports, {quiet}"
 
 
-def read_yosys(corner):
-    dump = work / f"yosys_{corner}.json"
-    run(["yosys", "-q", "-p", f"read_liberty -lib {handoff / views[corner]}; write_json {dump}"], f"yosys_{corner}.log", dump=dump)
-    quiet = supply_warnings(f"yosys_{corner}.log")
+def read_yosys(view):
+    label = view.replace(" ", "_")
+    dump = work / f"yosys_{label}.json"
+    run(["yosys", "-q", "-p", f"read_liberty -lib {handoff / views[view]}; write_json {dump}"], f"yosys_{label}.log",
+        dump=dump)
+    quiet = supply_warnings(f"yosys_{label}.log")
     module = json.loads(dump.read_text())["modules"]["mendoza_ace"]
-    tool_ports[f"{corner} (yosys)"] = {name: (port["direction"], len(port["bits"]))
-                                       for name, port in module["ports"].items()}
-    return f"{views[corner]} read, {len(tool_ports[f'{corner} (yosys)'])} ports, {quiet}"
+    tool_ports[(view, "yosys")] = {name: (port["direction"], len(port["bits"]))
+                                   for name, port in module["ports"].items()}
+    return f"{views[view]} read, {len(tool_ports[(view, 'yosys')])} ports, {quiet}"
 
 
 def read_lef():
@@ -383,26 +378,26 @@ def check_supplies():
     return ", ".join(f"{name} {use} on TopMetal1 ({straps[name]} straps)" for name, use in supplies.items())
 
 
-def check_liberty_supplies(corner):
-    conditions = re.search(r"_(\d+)p(\d+)V_", views[corner])
-    need(conditions, f"no supply voltage in the name {views[corner]}")
+def check_liberty_supplies(view):
+    conditions = re.search(r"_(\d+)p(\d+)V_", views[view])
+    need(conditions, f"no supply voltage in the name {views[view]}")
     volts = float(f"{conditions.group(1)}.{conditions.group(2)}")
     expected = {"VDD": volts, "VSS": 0.0}
     maps = {}
-    for item in library_items[corner]:
+    for item in library_items[view]:
         if item[0] == "complex" and item[1] == "voltage_map":
             need(len(item[2]) == 2 and item[2][0] not in maps, f"voltage_map {item[2]} is not a single name and value")
             maps[item[2][0]] = float(item[2][1])
     problems = []
     if maps != expected:
         problems.append(f"voltage maps {maps}, {expected} expected")
-    nominal = attribute(library_items[corner], "nom_voltage")
+    nominal = attribute(library_items[view], "nom_voltage")
     if nominal is None or float(nominal) != volts:
         problems.append(f"nom_voltage {nominal}, {volts:g} expected")
     kinds = {"VDD": "primary_power", "VSS": "primary_ground"}
-    power = {group[2][0]: group[3] for group in groups(cell_items[corner], "pg_pin")}
+    power = {group[2][0]: group[3] for group in groups(cell_items[view], "pg_pin")}
     for name, kind in kinds.items():
-        if name in liberty[corner]:
+        if name in liberty[view]:
             problems.append(f"{name} is a signal pin")
         if name not in power:
             problems.append(f"no pg_pin {name}")
@@ -412,10 +407,10 @@ def check_liberty_supplies(corner):
     if set(power) - set(kinds):
         problems.append(f"other pg_pins {listing(set(power) - set(kinds))}")
     unrelated = []
-    for name, items in liberty[corner].items():
+    for name, items in liberty[view].items():
         if name in kinds:
             continue
-        bus = buses[corner].get(name, [])
+        bus = buses[view].get(name, [])
         power_pin = attribute(items, "related_power_pin") or attribute(bus, "related_power_pin")
         ground_pin = attribute(items, "related_ground_pin") or attribute(bus, "related_ground_pin")
         if (power_pin, ground_pin) != ("VDD", "VSS"):
@@ -424,7 +419,7 @@ def check_liberty_supplies(corner):
         problems.append(f"{len(unrelated)} signal pins not related to VDD and VSS: {listing(unrelated)}")
     need(not problems, "; ".join(problems))
     return (f"VDD primary_power at {volts:g} V, VSS primary_ground at 0 V, "
-            f"{len(liberty[corner])} signal pins related to both")
+            f"{len(liberty[view])} signal pins related to both")
 
 
 # obstructions
@@ -500,201 +495,479 @@ def check_top_metal():
     return f"layers used: {', '.join(sorted(used))}"
 
 
-# port timing at the slow corner
+# block timing and view timing at the link's driver and load
+# The block is timed from its final database, its parasitics and the hand-off constraints in sessions of its own,
+# and each view in a wrapper whose ports meet its pins. Both give every port's worst path in full, which is
+# read back here into the figures that a view states: setup and hold requirements against the clock pin, and
+# clock-to-output times and slews from it.
+tolerance = 0.010
+corners = ("slow", "fast")
+kit_libraries = {"slow": ["sg13g2_stdcell_slow_1p08V_125C.lib", "RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"],
+                 "fast": ["sg13g2_stdcell_fast_1p32V_m40C.lib", "RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib"]}
+NUMBER = r"-?\d+\.\d+"
+REPORT_LINE = re.compile(rf"^\s*(?:({NUMBER})\s+)?(?:({NUMBER})\s+)?({NUMBER})\s+(?:([v^])\s+)?(\S.*?)\s*$")
+block = {}
+view_figures = {}
+link = {}
+loads = {}
+sdc_delays = {}
+
+
+def sections(dump):
+    """Split a dump into its marked sections: (words of the marker line, text below it)."""
+    found = []
+    for line in dump.read_text().splitlines():
+        words = tcl_words(line) if re.match(r"(slew|load|delay|clock|latency|port|path) ", line) else None
+        if words and words[0] in ("slew", "load", "delay", "clock", "port"):
+            found.append((words, ""))
+        elif words and words[0] in ("latency", "path"):
+            found.append((words, []))
+        elif found and isinstance(found[-1][1], list):
+            found[-1][1].append(line)
+        elif line.strip():
+            raise CheckError(f"unparsed line in {dump}: {line}")
+    return [(words, "\n".join(text) if isinstance(text, list) else text) for words, text in found]
+
+
+def report_points(text):
+    """The launch and capture points of one report_checks path, each as (slew, delay, time, edge, description)."""
+    if re.search(r"^No paths found\.", text, re.M):
+        return None
+    parts = [[]]
+    started = False
+    for line in text.splitlines():
+        if re.match(r"^-+$", line.strip()):
+            started = True
+            continue
+        match = REPORT_LINE.match(line) if started else None
+        if not match:
+            continue
+        values = [float(value) for value in match.groups()[:3] if value is not None]
+        slew, delay, time = ([None] * (3 - len(values)) + values)
+        description = match.group(5)
+        if description in ("data arrival time", "data required time"):
+            parts[-1].append((slew, delay, time, None, description))
+            if len(parts) == 2 and description == "data required time":
+                break
+            parts.append([])
+            continue
+        parts[-1].append((slew, delay, time, match.group(4), description))
+    need(len(parts) >= 2 and parts[0] and parts[1], "a path report without launch and capture")
+    return parts[0], parts[1]
+
+
+def path_figure(text, port, direction, side, clock):
+    """(kind, value in ns, slew at an output) of one port's worst path, counted from the pins."""
+    points = report_points(text)
+    if points is None:
+        return None
+    launch, capture = points
+    # rst_n is bounded by a maximum delay against no clock edge, and the views carry no arc for it
+    if re.search(r"^Path Group: path delay$", text, re.M) and any(point[4] == "max_delay" for point in capture):
+        return None
+    edges = [point[4] for point in launch + capture if point[4].startswith("clock ") and point[4].endswith(" edge)")]
+    need(len(edges) == 2 and all(edge == f"clock {clock} (rise edge)" for edge in edges),
+         f"{port} {side} path is not timed from and to rising edges of {clock}: {edges}")
+    arrival = launch[-1][2]
+    if direction == "input":
+        start = [point for point in launch if point[4] == f"{port} (in)"]
+        clock_path = [point for point in capture if point[3]]
+        checks = [re.fullmatch(r"library (setup|hold|recovery|removal) time", point[4]) for point in capture]
+        checks = [(match.group(1), point[1]) for match, point in zip(checks, capture) if match]
+        need(len(start) == 1 and len(clock_path) >= 2 and clock_path[0][4].endswith(" (in)") and len(checks) == 1,
+             f"{port} {side} path report without its port, clock path or check")
+        data = arrival - start[0][2]
+        tree = clock_path[-1][2] - clock_path[0][2]
+        kind, margin = checks[0]
+        value = data - margin - tree if side == "max" else tree + margin - data
+        return kind, value, None
+    clock_path = [point for point in launch if point[3] and point[4].endswith(" (in)")]
+    end = [point for point in launch if point[4] == f"{port} (out)"]
+    need(clock_path and len(end) == 1 and any(point[4] == "output external delay" for point in capture),
+         f"{port} {side} path report without its clock pin or output delay")
+    return ("clock-to-output", arrival - clock_path[0][2], end[0][0])
+
+
+def read_path_dump(dump, ports):
+    figures = {}
+    for words, text in sections(dump):
+        if words[0] != "path":
+            continue
+        name, rf, side = words[1:4]
+        direction, clock = ports[name]
+        figure = path_figure(text, name, direction, side, clock)
+        if figure is not None:
+            figures[(name, rf, side)] = figure
+    return figures
+
+
+def block_timing(corner):
+    final_libraries = [str(Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lib" / kit_libraries[corner][0]),
+                       str(final.parent / "kit" / kit_libraries[corner][1])]
+    common = {"CORNER": corner, "LIBERTY": " ".join(final_libraries), "ODB": str(final / "mendoza_ace.odb"),
+              "SPEF": str(handoff / views[f"spef {corner}"]), "SDC": str(handoff / views["sdc func"])}
+    openroad = ["openroad", "-exit", "-no_init", "-threads", "4", str(scripts / "handoff_block_timing.tcl")]
+    link_dump = work / f"block_link_{corner}.txt"
+    run(openroad, f"block_link_{corner}.log", {**common, "BLOCK_STEP": "link", "DUMP": str(link_dump)}, link_dump)
+    paths_dump = work / f"block_paths_{corner}.txt"
+    run(openroad, f"block_paths_{corner}.log", {**common, "BLOCK_STEP": "paths", "LINK": str(link_dump),
+                                                "DUMP": str(paths_dump)}, paths_dump)
+    link[corner] = {}
+    sdc_delays[corner] = {}
+    for words, _ in sections(link_dump):
+        if words[0] == "slew":
+            link[corner][words[1]] = (float(words[2]), float(words[3]))
+        elif words[0] == "load":
+            loads.setdefault(corner, {})[words[1]] = float(words[2])
+        elif words[0] == "delay":
+            need((words[1], words[3]) not in sdc_delays[corner], f"{words[1]} has two {words[3]} delays")
+            sdc_delays[corner][(words[1], words[3])] = (words[2], float(words[4]) + 0.0, words[5])
+    ports = {}
+    clocks = {}
+    latencies = {}
+    for words, text in sections(paths_dump):
+        if words[0] == "port":
+            ports[words[1]] = (words[2], words[3])
+        elif words[0] == "clock":
+            clocks[words[1]] = (words[2], float(words[3]))
+        elif words[0] == "latency":
+            for rf in ("rise", "fall"):
+                found = re.search(rf"^{rf} -> {rf}\n(?:.*\n)*?\s*({NUMBER})\s+({NUMBER}) latency$", text, re.M)
+                need(found, f"no {rf} latency of {words[1]} in {paths_dump}")
+                latencies[(words[1], rf)] = (float(found.group(1)), float(found.group(2)))
+    need(ports and clocks, f"no ports or clocks in {paths_dump}")
+    figures = read_path_dump(paths_dump, ports)
+    block[corner] = {"ports": ports, "clocks": clocks, "latencies": latencies, "figures": figures}
+    timed = {name for name, _, _ in figures}
+    return (f"{len(timed)} of {len(ports)} ports with port delays timed at {corner}, link slews of "
+            f"{len(link[corner])} inputs, clocks " + ", ".join(f"{name} {period:g} ns" for name, (_, period)
+                                                               in sorted(clocks.items())))
+
+
+def bits(name):
+    width = netlist[name][1]
+    return [f"{name}[{index}]" for index in range(width)] if width > 1 else [name]
+
+
+def view_timing(view):
+    corner = view.split()[0]
+    need(corner in block, f"no block timing at the {corner} corner")
+    label = view.replace(" ", "_")
+    clocks = block[corner]["clocks"]
+
+    # wrapper of the ports that the view has whole
+    names = sorted(name for name in netlist if all(bit in liberty[view] for bit in bits(name)))
+    wrapper = work / f"view_{label}.v"
+    lines = [f"module mendoza_ace_link ({', '.join(names)});"]
+    for name in names:
+        direction, width = netlist[name]
+        lines.append(f"  {direction} {f'[{width - 1}:0] ' if width > 1 else ''}{name};")
+    lines.append(f"  mendoza_ace u_macro ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append("endmodule")
+    wrapper.write_text("\n".join(lines) + "\n")
+
+    # the link's clocks, slews, load and zero port delays
+    present = {bit for name in names for bit in bits(name)}
+    ports = {name: clocking for name, clocking in block[corner]["ports"].items() if name in present}
+    constraints = work / f"view_{label}.sdc"
+    lines = [f"create_clock -name {name} -period {period} [get_ports {{{port}}}]"
+             for name, (port, period) in clocks.items()]
+    # With an ideal clock OpenSTA takes the view's registers as the clock's sinks and moves the pin ahead by the
+    # clock tree delay. Propagated, the clock reaches the pin as it reaches it at the chip after its tree.
+    lines.append("set_propagated_clock [all_clocks]")
+    for name, (rise, fall) in sorted(link[corner].items()):
+        if name in present:
+            lines.append(f"set_input_transition -rise {rise} [get_ports {{{name}}}]")
+            lines.append(f"set_input_transition -fall {fall} [get_ports {{{name}}}]")
+    for name, (direction, clock) in sorted(ports.items()):
+        lines.append(f"set_{direction}_delay 0 -clock {clock} [get_ports {{{name}}}]")
+        if direction == "output":
+            lines.append(f"set_load {loads[corner][name]} [get_ports {{{name}}}]")
+    constraints.write_text("\n".join(lines) + "\n")
+    listing_file = work / f"view_{label}_ports.txt"
+    listing_file.write_text("".join(f"{{{name}}} {direction}\n" for name, (direction, _) in sorted(ports.items())))
+
+    dump = work / f"view_{label}.txt"
+    run(["sta", "-no_init", "-no_splash", "-exit", str(scripts / "handoff_view_timing.tcl")], f"view_{label}.log",
+        {"LIBERTY": str(handoff / views[view]), "WRAPPER": str(wrapper), "SDC": str(constraints),
+         "PORTS": str(listing_file), "DUMP": str(dump)}, dump)
+    warnings = [line for line in (work / f"view_{label}.log").read_text().splitlines()
+                if re.search(r"warning|error", line, re.I)]
+    need(not warnings, f"{len(warnings)} warnings timing the view: {warnings[:1]}")
+    view_figures[view] = read_path_dump(dump, ports)
+    return f"{len({name for name, _, _ in view_figures[view]})} ports timed through {views[view]}"
+
+
+def table_at(group, value):
+    values = numbers(group[3], "values")
+    if group[2] == ["scalar"]:
+        return values[0]
+    index = numbers(group[3], "index_1")
+    need(len(index) == len(values) and index[0] <= value <= index[-1], f"{value} outside the table's index")
+    for step in range(len(index) - 1):
+        if index[step] <= value <= index[step + 1]:
+            fraction = (value - index[step]) / (index[step + 1] - index[step])
+            return values[step] + fraction * (values[step + 1] - values[step])
+
+
+def insertion(view, clock):
+    """The view's earliest and latest clock tree delays at the link's clock slews."""
+    corner = view.split()[0]
+    port = block[corner]["clocks"][clock][0]
+    delays = {}
+    for arc in groups(liberty[view][port], "timing"):
+        kind = attribute(arc[3], "timing_type")
+        if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            for rf, slew in zip(("rise", "fall"), link[corner][port]):
+                delays[(kind, rf)] = table_at(groups(arc[3], f"cell_{rf}")[0], slew)
+    need(len(delays) == 4, f"no clock tree path arcs on {port}")
+    return delays
+
+
+def arc_name(kind, rf, side):
+    edge = {"rise": "rising", "fall": "falling"}[rf]
+    if kind == "clock-to-output":
+        return f"{'latest' if side == 'max' else 'earliest'} clock-to-output ({edge})"
+    return f"{kind} ({edge})"
+
+
+def check_arcs(view):
+    corner, bound = view.split()
+    need(corner in block and view in view_figures, f"no block or view timing for the {view} view")
+    measured = block[corner]["figures"]
+    modelled = view_figures[view]
+    problems = []
+    compared = 0
+    worst = (0.0, "")
+    table = [f"{'port':24} {'edge':5} {'side':4} {'kind':16} {'view':>9} {'block':>9}"]
+    for key in sorted(set(measured) | set(modelled)):
+        name, rf, side = key
+        direction = block[corner]["ports"][name][0]
+        carried = direction == "input" or side == {"early": "min", "late": "max"}[bound]
+        if key not in measured:
+            problems.append(f"{name} has a {side} arc ({rf}) that the block does not time")
+            continue
+        kind, value, slew = measured[key]
+        if not carried:
+            continue
+        if key not in modelled:
+            problems.append(f"{name} lacks its {arc_name(kind, rf, side)}")
+            continue
+        view_kind, view_value, view_slew = modelled[key]
+        if view_kind != kind:
+            problems.append(f"{name} is a {view_kind} check ({rf}) in the view and a {kind} check in the block")
+            continue
+        compared += 1
+        table.append(f"{name:24} {rf:5} {side:4} {kind:16} {view_value:9.4f} {value:9.4f}")
+        for what, ours, theirs in (("", view_value, value), (" slew", view_slew, slew)):
+            if ours is None and theirs is None:
+                continue
+            difference = abs(ours - theirs)
+            if difference > abs(worst[0]):
+                worst = (difference, f"{name} {arc_name(kind, rf, side)}{what}")
+            if difference > tolerance:
+                problems.append(f"{name} {arc_name(kind, rf, side)}{what} {ours:.3f} ns in the view, "
+                                f"{theirs:.3f} ns in the block")
+    for clock, (port, _) in block[corner]["clocks"].items():
+        delays = insertion(view, clock)
+        for rf in ("rise", "fall"):
+            for kind, index in (("min_clock_tree_path", 0), ("max_clock_tree_path", 1)):
+                ours = delays[(kind, rf)]
+                theirs = block[corner]["latencies"][(clock, rf)][index]
+                compared += 1
+                if abs(ours - theirs) > abs(worst[0]):
+                    worst = (abs(ours - theirs), f"{port} {kind} ({rf})")
+                if abs(ours - theirs) > tolerance:
+                    problems.append(f"{port} {kind} ({rf}) {ours:.3f} ns in the view, {theirs:.3f} ns in the block")
+    (work / f"arcs_{view.replace(' ', '_')}.txt").write_text("\n".join(table) + "\n")
+    need(not problems, f"{len(problems)} arcs off by more than {tolerance * 1000:.0f} ps or missing: "
+                       + "; ".join(problems[:6]) + (f" and {len(problems) - 6} more" if len(problems) > 6 else ""))
+    return (f"{compared} arcs and clock tree delays within {tolerance * 1000:.0f} ps of the block's own timing at the "
+            f"link's driver and load, worst {worst[0] * 1000:.1f} ps at {worst[1]}")
+
+
+# minimum port delays of the hand-off constraints, as the timer read them
+min_delays = {}
+
+
+def read_min_delays():
+    need(set(sdc_delays) == set(corners), "no port delays from the block timing at both corners")
+    delays = sdc_delays["slow"]
+    differ = [name for name, side in delays if sdc_delays["fast"].get((name, side)) != delays[(name, side)]]
+    need(not differ, f"port delays differ between the corners at {listing(differ)}")
+    for (name, side), (direction, value, clock) in delays.items():
+        if side == "min":
+            min_delays[name] = (direction, value, clock)
+    need(min_delays, f"no minimum port delay in {views['sdc func']}")
+    values = sorted({value for _, value, _ in min_delays.values()})
+    return f"{len(min_delays)} ports with a minimum delay in {views['sdc func']} ({values[0]} to {values[-1]} ns)"
+
+
+# link budgets with the views, as the chip will time the ports
 def clock_limits(name, check="setup"):
     found = [clock for clock in limits["timing"]["clock"] if name in clock["name"] and "func" in clock["modes"]]
     need(len(found) == 1, f"no single functional clock {name} in the limits")
     return found[0]["period_ns"], found[0]["uncertainty_ns"][{"hold": 0, "setup": 1}[check]]
 
 
-def insertion(pins, clock):
-    delays = {}
-    for arc in groups(pins[clock], "timing"):
-        kind = attribute(arc[3], "timing_type")
-        if kind in ("min_clock_tree_path", "max_clock_tree_path"):
-            delays[kind] = table_at(groups(arc[3], "cell_rise")[0], 0.0)
-    need(len(delays) == 2, f"no clock tree path arcs on {clock}")
-    return delays["min_clock_tree_path"], delays["max_clock_tree_path"]
-
-
-def check_port_timing(pattern):
+def port_budget(pattern):
     budget = [port for port in limits["timing"]["port"] if port["name"] == [pattern] and "func" in port.get("modes", [])]
     need(len(budget) == 1, f"no functional port budget for {pattern} in the limits")
-    budget = budget[0]
-    load = budget["load_ff"] / 1000.0
-    pins = liberty["slow"]
-    worst = {}
-    untimed = []
-    clocks = set()
-    for name, items in pins.items():
-        if not re.fullmatch(pattern.replace("*", ".*"), name):
-            continue
-        direction = attribute(items, "direction")
-        arcs = groups(items, "timing")
-        kinds = {"input": ("setup_rising",), "output": ("rising_edge",)}[direction]
-        arcs = [arc for arc in arcs if attribute(arc[3], "timing_type") in kinds]
-        if not arcs:
-            untimed.append(name)
-            continue
-        for arc in arcs:
-            clock = attribute(arc[3], "related_pin")
-            clocks.add(clock)
-            period, uncertainty = clock_limits(clock)
-            early, late = insertion(pins, clock)
-            # The chip delivers the clock to the macro pin ahead of its own registers by the insertion delay,
-            # so the delay that hurts is taken: the largest for a capture inside, the smallest for a launch.
-            if direction == "input":
-                setup = max(table_at(table, load) for table in groups(arc[3], "rise_constraint") +
-                            groups(arc[3], "fall_constraint"))
-                slack = period - uncertainty - budget["input_ns"][1] - setup - late
-            else:
-                delay = max(table_at(table, load) for table in groups(arc[3], "cell_rise") + groups(arc[3], "cell_fall"))
-                slack = period - uncertainty - budget["output_ns"][1] - (delay - early)
-            if direction not in worst or slack < worst[direction][0]:
-                worst[direction] = (slack, name, clock, early, late)
-    untimed_outputs = [name for name in untimed if attribute(pins[name], "direction") == "output"]
-    need(worst, f"no timed port matches {pattern}")
-    need(not untimed_outputs, f"outputs without a clock-to-output arc: {listing(untimed_outputs)}")
+    return budget[0]
+
+
+def budget_ports(pattern, view):
+    corner = view.split()[0]
+    need(view in view_figures, f"no timing of the {view} view")
+    names = [name for name in liberty[view] if re.fullmatch(pattern.replace("*", ".*"), name)]
+    need(names, f"no pin matches {pattern}")
+    ports = block[corner]["ports"]
+    untimed = [name for name in names if name not in ports or not any(key[0] == name for key in view_figures[view])]
+    outputs = [name for name in untimed if attribute(liberty[view][name], "direction") == "output"]
+    need(not outputs, f"outputs without a clock-to-output arc: {listing(outputs)}")
     if pattern == "fe_*":
-        need(not untimed, f"inputs without a setup arc: {listing(untimed)}")
+        need(not untimed, f"inputs without arcs: {listing(untimed)}")
+    return [name for name in names if name not in untimed], untimed
+
+
+def check_port_timing(pattern, corner):
+    view = f"{corner} late"
+    budget = port_budget(pattern)
+    names, untimed = budget_ports(pattern, view)
+    worst = {}
+    for name in names:
+        direction, clock = block[corner]["ports"][name]
+        period, uncertainty = clock_limits(clock)
+        delays = insertion(view, clock)
+        early, late = delays[("min_clock_tree_path", "rise")], delays[("max_clock_tree_path", "rise")]
+        figures = [view_figures[view][(name, rf, "max")][1] for rf in ("rise", "fall") if (name, rf, "max")
+                   in view_figures[view]]
+        # The link budgets count from the mean clock arrival at the block's registers, as the sign-off
+        # counts them, so the chip is taken to clock its own registers at the midpoint of the view's earliest
+        # and latest clock tree delays, which stands in for the mean that the views do not carry. Taking the
+        # earliest delay against a clock-to-output that is already late-derated counts the OCV twice.
+        middle = (early + late) / 2
+        if direction == "input":
+            slack = period - uncertainty - budget["input_ns"][1] - max(figures) - middle
+        else:
+            slack = period - uncertainty - budget["output_ns"][1] - (max(figures) - middle)
+        if direction not in worst or slack < worst[direction][0]:
+            worst[direction] = (slack, name, clock, early, late)
     failing = [f"{direction} {slack:+.3f} ns at {name}" for direction, (slack, name, *_) in worst.items() if slack <= 0]
     need(not failing, "negative slack: " + ", ".join(failing))
     parts = [f"worst {direction} slack {slack:+.3f} ns at {name}" for direction, (slack, name, *_) in sorted(worst.items())]
-    clock = sorted(clocks)[0]
-    early, late = insertion(pins, clock)
+    _, _, clock, early, late = next(iter(worst.values()))
     note = f", {len(untimed)} unread inputs without arcs" if untimed else ""
-    return (", ".join(parts) + f" (budget {budget['input_ns'][1]} ns of {clock_limits(clock)[0]} ns on {clock}, "
-            f"insertion {early:.3f} to {late:.3f} ns, {budget['load_ff']} fF{note})")
+    return (", ".join(parts) + f" ({views[view]}, budget {budget['input_ns'][1]} ns of {clock_limits(clock)[0]} ns "
+            f"on {clock}, insertion {early:.3f} to {late:.3f} ns, counted from {(early + late) / 2:.3f} ns, "
+            f"{budget['load_ff']} fF{note})")
 
 
-# minimum port delays of the functional constraints
-min_delays = {}
-
-
-def read_min_delays():
-    source = scripts.parent / "sdc/func.sdc"
-    ports = work / "sdc_ports.txt"
-    with open(ports, "w") as listing_file:
-        for name, (direction, width) in netlist.items():
-            for bit in ([f"{name}[{index}]" for index in range(width)] if width > 1 else [name]):
-                listing_file.write(f"{bit} {direction}\n")
-    dump = work / "sdc_delays.txt"
-    run(["tclsh", str(scripts / "handoff_min_delays.tcl")], "sdc_delays.log",
-        {"SDC": str(source), "PORTS": str(ports), "DUMP": str(dump)}, dump)
-    for line in dump.read_text().splitlines():
-        kind, bit, clock, bound, value = tcl_words(line)
-        if bound == "min":
-            need(bit not in min_delays, f"{bit} has more than one minimum delay in {source}")
-            min_delays[bit] = (kind, clock, float(value))
-    need(min_delays, f"no minimum port delay in {source}")
-    values = sorted({value for _, _, value in min_delays.values()})
-    return f"{len(min_delays)} ports with a minimum delay in {source.relative_to(scripts.parent)} " \
-           f"({values[0]} to {values[-1]} ns)"
-
-
-def check_port_hold(pattern):
-    budget = [port for port in limits["timing"]["port"] if port["name"] == [pattern] and "func" in port.get("modes", [])]
-    need(len(budget) == 1, f"no functional port budget for {pattern} in the limits")
-    need(min_delays, "no minimum port delays from sdc/func.sdc")
-    load = budget[0]["load_ff"] / 1000.0
-    pins = liberty["fast"]
+def check_port_hold(pattern, corner):
+    view = f"{corner} early"
+    budget = port_budget(pattern)
+    need(min_delays, "no minimum port delays from the hand-off constraints")
+    names, untimed = budget_ports(pattern, view)
     worst = {}
-    untimed = []
     problems = []
-    clocks = set()
-    for name, items in pins.items():
-        if not re.fullmatch(pattern.replace("*", ".*"), name):
-            continue
-        direction = attribute(items, "direction")
-        timing = groups(items, "timing")
-        kind = {"input": "hold_rising", "output": "rising_edge"}[direction]
-        arcs = [arc for arc in timing if attribute(arc[3], "timing_type") == kind]
-        if not arcs:
-            if timing or direction == "output" or pattern == "fe_*":
-                problems.append(f"{name} has no {kind} arc")
-            untimed.append(name)
-            continue
+    for name in names:
+        direction, clock = block[corner]["ports"][name]
         if name not in min_delays or min_delays[name][0] != direction:
-            problems.append(f"{name} has no minimum {direction} delay in sdc/func.sdc")
+            problems.append(f"{name} has no minimum {direction} delay")
             continue
-        _, sdc_clock, minimum = min_delays[name]
-        for arc in arcs:
-            clock = attribute(arc[3], "related_pin")
-            if clock != sdc_clock:
-                problems.append(f"{name} is timed on {clock} in the view and on {sdc_clock} in sdc/func.sdc")
-                continue
-            clocks.add(clock)
-            uncertainty = clock_limits(clock, "hold")[1]
-            early, late = insertion(pins, clock)
-            # Hold also takes the insertion delay that hurts, which is the smallest for a capture inside and
-            # the largest for a launch.
-            if direction == "input":
-                hold = max(table_at(table, load) for table in groups(arc[3], "rise_constraint") +
-                           groups(arc[3], "fall_constraint"))
-                slack = minimum + early - hold - uncertainty
-            else:
-                delay = min(table_at(table, load) for table in groups(arc[3], "cell_rise") +
-                            groups(arc[3], "cell_fall"))
-                slack = minimum + (delay - late) - uncertainty
-            if direction not in worst or slack < worst[direction][0]:
-                worst[direction] = (slack, name)
+        if min_delays[name][2] != clock:
+            problems.append(f"{name} has its minimum delay on {min_delays[name][2]} and its arcs on {clock}")
+            continue
+        minimum = min_delays[name][1]
+        uncertainty = clock_limits(clock, "hold")[1]
+        delays = insertion(view, clock)
+        early, late = delays[("min_clock_tree_path", "rise")], delays[("max_clock_tree_path", "rise")]
+        figures = [view_figures[view][(name, rf, "min")][1] for rf in ("rise", "fall") if (name, rf, "min")
+                   in view_figures[view]]
+        if not figures:
+            problems.append(f"{name} has no hold or earliest clock-to-output arc")
+            continue
+        # Hold also takes the insertion delay that hurts, which is the smallest for a capture inside and
+        # the largest for a launch.
+        if direction == "input":
+            slack = minimum + early - max(figures) - uncertainty
+        else:
+            slack = minimum + (min(figures) - late) - uncertainty
+        if direction not in worst or slack < worst[direction][0]:
+            worst[direction] = (slack, name, clock, early, late)
     need(not problems, f"{len(problems)} ports: " + "; ".join(problems[:6]))
-    need(worst, f"no timed port matches {pattern}")
-    failing = [f"{direction} {slack:+.3f} ns at {name}" for direction, (slack, name) in worst.items() if slack <= 0]
+    failing = [f"{direction} {slack:+.3f} ns at {name}" for direction, (slack, name, *_) in worst.items() if slack <= 0]
     need(not failing, "negative hold slack: " + ", ".join(failing))
     parts = [f"worst {direction} hold slack {slack:+.3f} ns at {name}"
-             for direction, (slack, name) in sorted(worst.items())]
-    clock = sorted(clocks)[0]
-    early, late = insertion(pins, clock)
-    minimums = sorted({min_delays[name][2] for name in pins
-                       if name in min_delays and re.fullmatch(pattern.replace("*", ".*"), name)})
+             for direction, (slack, name, *_) in sorted(worst.items())]
+    _, _, clock, early, late = next(iter(worst.values()))
+    minimums = sorted({min_delays[name][1] for name in names if name in min_delays})
     note = f", {len(untimed)} unread inputs without arcs" if untimed else ""
-    return (", ".join(parts) + f" (minimum delay {minimums[0]} to {minimums[-1]} ns on {clock}, hold uncertainty "
-            f"{clock_limits(clock, 'hold')[1]} ns, fast insertion {early:.3f} to {late:.3f} ns, "
-            f"{budget[0]['load_ff']} fF{note})")
+    return (", ".join(parts) + f" ({views[view]}, minimum delay {minimums[0]} to {minimums[-1]} ns on {clock}, hold "
+            f"uncertainty {clock_limits(clock, 'hold')[1]} ns, insertion {early:.3f} to {late:.3f} ns, "
+            f"{budget['load_ff']} fF{note})")
 
 
+liberty_views = ("slow late", "slow early", "fast late", "fast early")
 check("files", check_files)
 check("manifest", check_manifest)
-for corner in ("slow", "fast"):
-    check(f"sta reads liberty {corner}", lambda corner=corner: read_sta(corner))
-    check(f"yosys reads liberty {corner}", lambda corner=corner: read_yosys(corner))
+for view in liberty_views:
+    check(f"sta reads liberty {view}", lambda view=view: read_sta(view))
+    check(f"yosys reads liberty {view}", lambda view=view: read_yosys(view))
 check("openroad reads lef", read_lef)
 
 netlist = {}
 liberty = {}
 library_items = {}
 cell_items = {}
-buses = {"slow": {}, "fast": {}}
+buses = {view: {} for view in liberty_views}
 
 
 def read_views():
     netlist.update(netlist_ports())
-    for corner in ("slow", "fast"):
-        liberty[corner] = liberty_cell(handoff / views[corner], corner)
-    return f"{len(netlist)} netlist ports, " + ", ".join(f"{len(liberty[corner])} {corner} Liberty pins"
-                                                        for corner in ("slow", "fast"))
+    for view in liberty_views:
+        liberty[view] = liberty_cell(handoff / views[view], view)
+    return f"{len(netlist)} netlist ports, " + ", ".join(f"{len(liberty[view])} {view} Liberty pins"
+                                                        for view in liberty_views)
 
 
 check("netlist and liberty text", read_views)
 check("ports lef", check_lef_ports)
-for view in ("slow (sta)", "fast (sta)", "slow (yosys)", "fast (yosys)"):
-    corner, tool = view.split()
-    check(f"ports liberty {corner} {tool}", lambda view=view: compare_ports(netlist, tool_ports[view], f"{view} Liberty"))
+for view in liberty_views:
+    for tool in ("sta", "yosys"):
+        check(f"ports liberty {view} ({tool})",
+              lambda view=view, tool=tool: compare_ports(netlist, tool_ports[(view, tool)], f"{view} ({tool}) Liberty"))
 check("lef size", check_size)
 check("pin edges", check_edges)
 check("supply pins lef", check_supplies)
-for corner in ("slow", "fast"):
-    check(f"supply pins liberty {corner}", lambda corner=corner: check_liberty_supplies(corner))
+for view in liberty_views:
+    check(f"supply pins liberty {view}", lambda view=view: check_liberty_supplies(view))
 check("no TopMetal2", check_top_metal)
 for layer in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"):
     check(f"abstract cover {layer}", lambda layer=layer: check_cover(layer))
 check("pin access", check_pin_access)
-check("port timing fe_*", lambda: check_port_timing("fe_*"))
-check("port timing ahb_*", lambda: check_port_timing("ahb_*"))
+for corner in corners:
+    check(f"block timing {corner}", lambda corner=corner: block_timing(corner))
+for view in liberty_views:
+    check(f"view timing {view}", lambda view=view: view_timing(view))
+    check(f"arcs {view}", lambda view=view: check_arcs(view))
 check("min delays sdc", read_min_delays)
-check("port hold fe_*", lambda: check_port_hold("fe_*"))
-check("port hold ahb_*", lambda: check_port_hold("ahb_*"))
+for corner in corners:
+    for pattern in ("fe_*", "ahb_*"):
+        check(f"port timing {pattern} {corner}", lambda pattern=pattern, corner=corner: check_port_timing(pattern, corner))
+        check(f"port hold {pattern} {corner}", lambda pattern=pattern, corner=corner: check_port_hold(pattern, corner))
+
+
+
+def readback(function):
+    try:
+        return function(handoff, final, work / "readback")
+    except handoff_readback.ReadbackError as error:
+        raise CheckError(str(error)) from None
+
+
+for name, function in handoff_readback.checks.items():
+    check(name, lambda function=function: readback(function))
 
 failed = [name for status, name, _ in results if status == "FAIL"]
 if failed:

@@ -8,11 +8,11 @@ odb = "build/eco1/tree/build/final/mendoza_ace.odb"
 gds = "build/eco1/tree/build/final/mendoza_ace.gds"
 
 # the routed database of release 1.1 is the start
+# Filler needs no except entry: an entry for FILLER_* failed the check as matching no change, since the
+# check leaves filler out of the placement that it compares.
 [frozen]
 start = "build/final/mendoza_ace.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "the ECO takes the filler out to find free sites beside the register block and fills the rows again afterwards, so filler cells move and are removed; no other cell does"
 
 [[goal]]
 figure = "cells_moved"
@@ -22,7 +22,7 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# twice the ECO's own estimate of 20 cells
+# twice the ECO's own estimate of 21 cells (runs/eco1.rst)
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 42

@@ -127,8 +127,8 @@ design at once.
 The project needs the `signoff` command, which is the project's sign-off, as
 installed on the build machine. It also needs OpenROAD, OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with `read_slang`, sby with Yices, Verilator, Icarus
-Verilog 13, KLayout, Tcl (`tclsh`, for the hand-off check's reading of the
-constraints) and the IHP SG13G2 kit (`$PDK_ROOT`). The Python scripts use the
+Verilog 13, KLayout, `patch` (for the ECO's RTL and bench patches) and the
+IHP SG13G2 kit (`$PDK_ROOT`). The Python scripts use the
 standard library only.
 
 ## Use
@@ -150,9 +150,9 @@ failed steps.
 | `make prove` | proves the rebuilt averaging loop for every k |
 | `make place` | synthesis, floorplan, scan, grid and placement |
 | `make finish` | clock tree, routing, ECO, fill, GDS, netlist and parasitics |
-| `make views` | LEF abstract and Liberty views at the slow and fast corners |
-| `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC per mode, pin order and a manifest in `build/handoff` (`RUN=name` names the run) |
-| `make handoff-check` | reads the hand-off views as integration will: ports, pin edges, supply pins, the abstract's cover of each layer, and port setup and hold against the link budgets; `make handoff-selftest` runs it on views spoiled on purpose |
+| `make views` | LEF abstract, and early (hold) and late (setup) Liberty views at the slow and fast corners, with the block's 5% OCV |
+| `make handoff` | GDS, LEF, early and late Liberty at both corners, netlist, SPEF, SDC per mode, pin order and a manifest in `build/handoff` (`RUN=name` names the run) |
+| `make handoff-check` | reads the hand-off views as integration will: ports, pin edges, supply pins, the abstract's cover of each layer, every Liberty arc against the block's own timing within 10 ps, and port setup and hold against the link budgets; `make handoff-selftest` runs it on views spoiled on purpose |
 | `make low-snr` | the low-SNR branch choice on the model, three cases of three seeds |
 | `make lags-check` | the bench at LAGS = 3 against vectors made for it |
 | `make cell-count` | placed standard cells of the final database, filler apart |
