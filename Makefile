@@ -76,23 +76,23 @@ antenna-selftest:
 # own scripts on each
 # Every hand-off is written before the command runs, because --record rewrites runs/signoff.csv and the
 # manifests must name the checkout as it was. The sub-makes are given the same tree state for that reason.
-# The release's sign-off runs while the ECO is built, and the release's own scripts while the ECO is signed
-# off; the two sign-offs never run together, since each rewrites runs/signoff.csv.
+# The release's sign-off runs while the ECO is built and signed off, and the own scripts run beside them; the
+# command locks runs/signoff.csv while it records.
 ECO1_CONFIG := signoff/mendoza_ace_eco1.toml
 
 signoff: $(FINISH_STAMP) $(VIEWS_STAMP) $(HANDOFF_STAMP) $(ECO1_SOURCES_STAMP) $(ECO1_SYNTH_STAMP)
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) > build/logs/signoff.log 2>&1 & release=$$!; \
 	$(MAKE) eco1-handoff RUN=$(RUN) HANDOFF_TREE=$(HANDOFF_TREE) > build/logs/eco1_build.log 2>&1 || status=1; \
-	wait $$release || status=1; \
-	cat build/logs/eco1_build.log build/logs/signoff.log; \
-	[ $$status -eq 0 ] || exit 1; \
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) > build/logs/signoff_eco1.log 2>&1 & eco=$$!; \
+	cat build/logs/eco1_build.log; \
+	eco=""; \
+	if [ $$status -eq 0 ]; then signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) > build/logs/signoff_eco1.log 2>&1 & eco=$$!; fi; \
 	$(MAKE) -k scan-shift four-state check-floorplan clock-report loop-report pin-order antenna-selftest \
 		antenna-strict cell-count handoff-check handoff-selftest floorplan-picture HANDOFF_TREE=$(HANDOFF_TREE) \
 		|| status=1; \
-	wait $$eco || status=1; \
-	cat build/logs/signoff_eco1.log; \
-	$(MAKE) -k eco1-scan-shift eco1-antenna-strict eco1-cell-count eco1-loop-report handoff-check handoff-selftest \
-		BUILD=$(ECO1_BUILD) HANDOFF_TREE=$(HANDOFF_TREE) || status=1; \
+	[ $$status -eq 0 ] && $(MAKE) -k eco1-scan-shift eco1-antenna-strict eco1-cell-count eco1-loop-report handoff-check \
+		handoff-selftest BUILD=$(ECO1_BUILD) HANDOFF_TREE=$(HANDOFF_TREE) || status=1; \
+	wait $$release || status=1; \
+	cat build/logs/signoff.log; \
+	if [ -n "$$eco" ]; then wait $$eco || status=1; cat build/logs/signoff_eco1.log; fi; \
 	exit $$status
