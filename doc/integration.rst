@@ -102,11 +102,12 @@ ports are tied off inside the macro.
 Hand-off
 --------
 
-The timing figures of this section are from a rebuild of the release
-database in a clean build, 2026-12-23, with the views and the hand-off check
-of this tree. The sign-off's timing checks on that database gave the worst
-slacks of run F7 (setup +0.086 ns, hold +0.032 ns). The other figures are
-from run F7 on commit ba00e73.
+The figures of this section are from run F8 on commit 9d8a0c9, whose
+hand-off check ran on the hand-off of the release database and on that of
+ECO 1, which is release 1.2's hand-off. ECO 1 changes only logic behind
+``ahb_hrdata`` and the two AHB decode registers, and the figures below are
+those of the release database where the two differ (runs/f8_own_scripts.txt
+gives both).
 
 The macro is handed over as one set of files, collected by ``make handoff``
 from the final database into ``build/handoff``. Every file is copied or
@@ -377,11 +378,13 @@ macro and the setup uncertainty, which is 2.29 ns of ``clk`` for ``fe_*`` and
 10.4 ns of ``hclk`` for ``ahb_*``. For hold it takes the early view of each
 corner against the minimum input and output delays of
 ``mendoza_ace_func.sdc``, as OpenSTA reads them (0 ns on every ``fe_*`` and
-``ahb_*`` port), and the hold uncertainty of 50 ps. Since the chip delivers
-the clock to the macro pin ahead of its own registers by about the insertion
-delay, each slack takes the insertion delay that hurts: the largest for a
-capture inside the macro (input setup), the smallest for a launch (output
-setup), and the reverse for hold.
+``ahb_*`` port), and the hold uncertainty of 50 ps. The budgets count from
+the mean register clock arrival, as the sign-off counts them, so for setup
+the chip is taken to clock its own registers at the midpoint of the view's
+earliest and latest clock tree delays, which stands in for the mean that the
+views do not carry. For hold each slack takes the clock tree delay that
+hurts: the smallest for a capture inside the macro (input hold) and the
+largest for a launch (output hold).
 
 .. list-table::
    :header-rows: 1
@@ -394,40 +397,35 @@ setup), and the reverse for hold.
      - Output hold slack
    * - ``fe_*``
      - slow
-     - +0.526 ns at ``fe_sample[66]``
-     - -0.027 ns at ``fe_estimate[24]``
+     - +0.872 ns at ``fe_sample[66]``
+     - +0.319 ns at ``fe_estimate[24]``
      - +0.077 ns at ``fe_sample[8]``
      - +0.376 ns at ``fe_estimate[50]``
    * - ``fe_*``
      - fast
-     - +1.553 ns at ``fe_sample[66]``
-     - +1.498 ns at ``fe_estimate[24]``
+     - +1.708 ns at ``fe_sample[66]``
+     - +1.654 ns at ``fe_estimate[24]``
      - +0.004 ns at ``fe_sample[8]``
      - +0.043 ns at ``fe_estimate[50]``
    * - ``ahb_*``
      - slow
-     - +6.270 ns at ``ahb_hresetn``
-     - +2.905 ns at ``ahb_hrdata[12]``
+     - +6.405 ns at ``ahb_hresetn``
+     - +3.041 ns at ``ahb_hrdata[12]``
      - +0.192 ns at ``ahb_hwdata[5]``
      - +0.770 ns at ``ahb_hrdata[28]``
    * - ``ahb_*``
      - fast
-     - +8.884 ns at ``ahb_hresetn``
-     - +7.957 ns at ``ahb_hrdata[12]``
+     - +8.937 ns at ``ahb_hresetn``
+     - +8.009 ns at ``ahb_hrdata[12]``
      - +0.024 ns at ``ahb_hwdata[2]``
      - +0.248 ns at ``ahb_hrdata[28]``
 
-The output setup slack of ``fe_estimate[24]`` at the slow corner is negative,
-so this check fails on the delivered views. It assumes that the chip delivers
-``clk`` only 1.662 ns ahead of its own registers, the earliest register's
-early-derated delay, while the latest clock-to-output already carries the
-late derate on the launching register's clock path. The sign-off's own output
-setup slack of the same port, counted from the mean register arrival, is
-+0.359 ns. From the same figures, the views meet every link budget at a
-corner when the chip delivers ``clk`` between 1.689 and 2.729 ns ahead of its
-registers at the slow corner and between 0.683 and 1.042 ns at the fast
-corner, and ``hclk`` between 0.714 and 1.947 ns and between 0.353 and
-0.731 ns. The mean register arrivals under Clocks lie inside these ranges.
+Counted from the earliest register's early-derated clock tree delay instead,
+the output setup slack of ``fe_estimate[24]`` at the slow corner was
+-0.027 ns on the release database, because the latest clock-to-output
+already carries the late derate on the launching register's clock path, so
+the OCV of the shared clock path is counted twice. The sign-off's own output
+setup slack of that port, from the mean register arrival, was +0.359 ns.
 
 Supplies and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -182,6 +182,26 @@ counts cells and SRAMs over the core.
      - 0 markers
      - 898,761
      - release_1_1.rst
+   * - E1
+     - d816f4d, ECO 1 (first version) on the release database rebuilt that day
+     - ECO 1 GDS and its sign-off
+     - +0.087
+     - 0.00
+     - +0.032
+     - 0
+     - 0 markers
+     - 898,964
+     - eco1.rst
+   * - F8
+     - 9d8a0c9, make signoff in a clean checkout, release stages as built from empty that day
+     - GDS, ECO 1, both sign-offs and both hand-offs
+     - +0.086 (ECO 1 passed)
+     - 0.00
+     - +0.032 (ECO 1 passed)
+     - 0
+     - 0 markers (ECO 1 in DRC at writing)
+     - 898,761 (ECO 1 898,979)
+     - eco1.rst
 
 From F1 on, the slack is from sign-off on extracted parasitics with
 propagated clocks, and the hold figure is the worst of every mode and corner.

@@ -1,0 +1,146 @@
+ECO 1: the CONFIGURATION register
+==================================
+
+Software that reads ``READOUT_b`` and ``PROFILE_b_j`` needs the number of
+lags of the build, and in release 1.1 it could only find it by provoking the
+ERROR response on an unmapped profile word. ECO 1 maps a read-only
+``CONFIGURATION`` register at 0x01C, which was unmapped, with LAGS, the
+number of antennas, the window depth and the revision (0x12010051 at
+LAGS = 1, doc/interface.rst). It is made on the routed database of release
+1.1 and signed off by its own configuration, signoff/mendoza_ace_eco1.toml.
+
+Method
+------
+
+The RTL and bench of 1.1 stay as they are. ``eco/eco1_rtl.patch`` drops the
+term that left index 7 unmapped and adds the register to the read mux, and
+``eco/eco1_tb.patch`` adds the bench's checks of it; ``make eco1-sources``
+applies both to copies under ``build/eco1/src``, and ``make eco1-synth``
+synthesizes the patched RTL for the equivalence check.
+
+``eco/eco1.tcl`` reads the final database of 1.1, takes the filler out and
+locks every other cell. It finds the register block's nets by query (the
+``data_active``, ``error_first``, ``data_write`` and ``data_index``
+registers by name, the port buffers of the AHB inputs and of ``ahb_hrdata``
+by their ports) and adds only combinational cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+   * - a 32-bit transfer at 0x01C taken (``ahb_haddr``, ``ahb_hsize``,
+       ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans[1]``)
+     - 2 nor4, 1 nor3, 2 and4, 1 and3, 1 and2
+   * - that term into the data phase register and out of the error register
+     - 1 or2 at ``data_active``/D, 1 nor2b at ``error_first``/D
+   * - a data phase read at index 7
+     - 2 nor4, 1 and4, 1 and3
+   * - the six set bits of 0x12010051 onto the read data
+     - 6 or2 ahead of the ``ahb_hrdata`` port buffers
+   * - ``data_index[0]`` and ``data_index[1]``, which already drove
+       Liberty's fanout limit of 8
+     - 2 buf, each taking over the register's scan output load
+
+The estimate is these 21 cells and no antenna diode, since every new net is
+short and lies beside the register block; the goal on ``cells_added`` is
+twice that, 42. The new cells start at the mean of the pins that they
+connect and are legalized into the nearest free sites, with every start cell
+locked. The nets whose pins changed lose their wires and are routed again
+(global route incremental, then the detailed router with the antenna rounds
+of the flow). The finish stage of the release then runs unchanged on the
+result in ``build/eco1/tree``, which maps its build paths, and fills,
+extracts and streams it. No register is added, so the clock tree and the
+scan chains are those of 1.1.
+
+First run
+---------
+
+The first version of the script added 19 cells and took ``data_index`` bits
+0 and 1 straight from the registers. Its sign-off (run E1, the ECO
+configuration on that database without ``--record``) failed two checks:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 278 s
+           fail fanout/func/slow_1p08V_125C: 2 pins over; worst u_register_block.data_index[0]$_DFFE_PN0P_/Q 9 (at most 8), u_register_block.data_index[1]$_DFFE_PN0P_/Q 9 (at most 8)
+   FAIL  frozen       6 of 7 items passed, 574 s
+           fail listed: 1 frozen.except names that match no change: FILLER_*
+
+Both registers already drove eight loads in 1.1. The script now gives each
+such register output a buffer that takes over its scan output load (the
+``SCD`` pin of the next register in the chain) and feeds the new gate, so
+that every functional load of 1.1 stays on the register and no functional
+path of 1.1 changes. The frozen check leaves filler out of the placement
+that it compares (E1 counted 19 cells added, none of them filler), so the
+``except`` entry for filler was dropped and the configuration says why. The
+other 27 checks of E1 passed, DRC (3,730 s) and LVS among them, with the
+mutant draw open as in the release.
+
+Run F8
+------
+
+Run F8 is ``make signoff SIGNOFF_FLAGS="-j 8 --record" RUN=F8`` in a clean
+checkout of commit 9d8a0c9. Its build folder held the release's stages up to
+the final database, built from an empty folder the same day from sources
+that 9d8a0c9 leaves unchanged, and make took them by their content keys. It
+built the views, ECO 1, its finish stage, views and hand-off, and ran both
+sign-offs side by side with the own scripts on both databases. The ECO's
+lines:
+
+.. code-block:: text
+
+   eco1 start: 60332 cells, cell area 898761 um2 without memories and fill, core 2230678 um2
+   eco1: 60336 cells after the filler is taken out
+   eco1: 21 gates added
+   eco1: 59 nets routed again
+   eco1: 0 routing violations, 0 antenna violations, 0 antenna diodes added
+   eco1: 60353 cells, cell area 898979 um2 without memories and fill, core 2230678 um2
+   eco1: run time 1632 s
+
+The worst paths through the new cells, in the script's own timing on the new
+extraction, are +3.75 ns of setup (``data_index[1]`` to ``ahb_hrdata[0]``,
+against the 9 ns output budget on ``hclk``) and +0.19 ns of hold
+(``ahb_hsel`` to ``error_first``).
+
+F8's sign-off of the release database ended SIGNOFF OPEN with 28 checks
+passed and only the mutant draw open (25 of 30), with the figures of run F7:
+setup +0.086 ns, hold +0.032 ns, 67.09 mW, 60,332 placed cells, and
+``--record`` left runs/signoff.csv unchanged. The ECO's sign-off passed
+every check up to LVS, the frozen, slack and electrical checks among them,
+with the mutant draw open at the release's figure; its DRC was still running
+when this record was written (runs/f8_signoff.txt).
+
+The frozen figures of the same ECO on this day's rebuild of the release
+database, in a run of the frozen check alone, were 21 cells added, none
+removed, resized or moved, and 388 nets rerouted. The router reroutes
+neighbours of the 59 touched nets as it clears their violations, so the
+rerouted count is above the touched count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (F8, release database)
+     - ECO 1
+   * - placed standard cells, filler apart
+     - 60,332
+     - 60,353
+   * - cell area without memories and fill
+     - 898,761 um2
+     - 898,979 um2
+   * - worst path through the new cells
+     - none
+     - +3.75 ns setup, +0.19 ns hold (script's own timing)
+   * - sign-off slack and electrical checks
+     - passed
+     - passed
+
+Not done: the release verdicts (``--release``) of both configurations,
+which repeat every check and did not fit in the session, and a rebuild of
+the release stages inside F8 itself. The final DEF and netlist of this day's
+rebuild could not be compared with F7's, because F7's files were not kept;
+their SHA-256 are eabcad3b7dd2... (mendoza_ace.def) and dead6d20ddf5...
+(mendoza_ace.v) for the next comparison. The netlist names 723 nets after the
+checkout path, so a comparison must come from the same path or leave those
+names out.

@@ -15,12 +15,12 @@ runs/layout.png.
 
 ## Targets and results
 
-Figures are from run F7, `make signoff` with `--record` from an empty
-build folder in a clean checkout of commit ba00e73, the tree of release 1.1
-(runs/release_1_1.rst). Run F6 on commit fb5356b (release 1.0,
-runs/closure_pass.rst) built the same database and gave the same figures,
-the mutant count apart. Slack is from sign-off on extracted parasitics with
-propagated clocks and 5% OCV.
+Figures are from run F8, `make signoff` with `--record` in a clean checkout
+of commit 9d8a0c9, the tree of release 1.2 (runs/eco1.rst). The design
+figures are of the release database, which F8 signed off as it stands; the
+rows marked ECO 1 are of the ECO database, and ECO 1 leaves the others as
+they are. Slack is from sign-off on extracted parasitics with propagated
+clocks and 5% OCV.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -41,6 +41,8 @@ propagated clocks and 5% OCV.
 | DRC | no marker | 0 markers in 862 KLayout rules | met |
 | LVS | clean | clean | met |
 | Antennas | no marker | 0 in sign-off, 0 in the project's strict check | met |
+| ECO 1: frozen design | no start cell moved or removed; ports, pins, pin order, outline, clock tree and placement kept | 0 moved, 0 removed, 21 added (goal at most 42), 388 nets rerouted, in the frozen check of the same ECO on this day's rebuild; F8's frozen check passed | met |
+| ECO 1: timing | as above | slack check of F8 passed (42 of 42); paths through the new cells +3.75 ns setup (data_index[1] to ahb_hrdata[0]) and +0.19 ns hold (ahb_hsel to error_first), both in the ECO script's own timing | met |
 
 The specification's figure of about 32,000 cells was an estimate made before
 the first synthesis, which corrected it at LAGS = 1. The locked limit of
@@ -60,38 +62,48 @@ below global placement's 62% target density.
 
 ## Status and release
 
-**Release 1.1, not signed off.** Run F7 (`make signoff` from an empty build
-folder in a clean checkout of commit ba00e73, runs/release_1_1.rst) ended
-SIGNOFF OPEN: 28 sign-off checks passed and only the mutant draw is open, at
-25 of 30 caught where 26 are needed. The release verdict,
-`signoff run signoff/mendoza_ace.toml --release` on F7's database, is
-SIGNOFF FAIL with 29 checks passed, for the open mutant draw alone
-(runs/f7_release.txt). Every one of the project's own scripts passed, the
-strict antenna check, the hand-off check (31 checks) and its self-test
-included (runs/f7_own_scripts.txt).
+**Release 1.2, not signed off.** Release 1.2 is the database of release 1.1
+with ECO 1, the `CONFIGURATION` register at 0x01C (runs/eco1.rst), made by a
+script on the routed database and signed off by its own configuration,
+`signoff/mendoza_ace_eco1.toml`. Run F8 ran `make signoff` in a clean
+checkout of commit 9d8a0c9. Its build folder held only the release's stages
+up to the final database, which had been built from an empty folder earlier
+the same day from sources that 9d8a0c9 leaves unchanged, so make took them as
+they were by their content keys and built the rest: the views, ECO 1, its
+views and both hand-offs. The release's stages were therefore not rebuilt
+inside F8 itself.
 
-What is signed off: nothing, because only SIGNOFF PASS signs off. Every
-check of the sign-off other than the mutant draw passed on F7's database, and
-the hand-off views built from it pass the project's hand-off check. What is
-open: the mutant draw. It has been missed after every round of better tests
-(the data-aided and mid-traffic commit cases, the first sample after a
-restart, the reset sweeps of the closure pass, and the settings acknowledge
-at each reset phase in 1.1), so it stays on the pending list with its best
-figure, 25 of 30. The five survivors change no port in any cycle, and
+| Configuration | Verdict of F8 | Release verdict (`--release`) |
+|---|---|---|
+| `mendoza_ace` (release database) | SIGNOFF OPEN, 28 passed, only the mutant draw open | not run |
+| `mendoza_ace_eco1` (ECO 1) | still in DRC when this was written; every check before it passed but the open mutant draw (runs/f8_signoff.txt) | not run |
+
+The release verdicts (`--release`) were not run for 1.2. A release run
+repeats every check, DRC included (50 minutes of F8's release sign-off), and
+the two did not fit in the session after F8. A release allows nothing open,
+so with the mutant draw open each would end in SIGNOFF FAIL, as F7's did for
+1.1; that is inferred, not run.
+
+What is signed off: nothing, because only SIGNOFF PASS signs off. The release
+configuration passed every check but the mutant draw, which is open at 25 of
+30 caught where 26 are needed. It has been missed after every round of
+better tests, so it stays on the pending list with its best figure. The five
+survivors are the same in both draws and change no port in any cycle, and
 `signoff/pending` gives the reason for each. The RTL and the draw stay as they
-are.
+are. ECO 1's frozen check passed in F8; the same ECO on this day's rebuild moved
+and removed no cell and added 21 against a ceiling of 42.
 
-The release is the tree of commit ba00e73, built by run F7, with its records
-in the commits that follow it. The hand-off files (`make handoff`) were
-written from that clean tree, and their manifest names commit ba00e73 with
-the tree clean. Release 1.0 was the tree of commit fb5356b, built by run F6
-(runs/closure_pass.rst, runs/f6_release.txt). Release 1.1 changes the
-abstract, the timing models' supply pins, the hand-off check, one bench case
-and the ECO's scripts, and leaves the database as it was. The timing models
-carry no OCV derating, and each output arc is the latest path at its corner,
-so output hold from the earliest path is not checked (integration notes, Not
-checked). The repository keeps no tags, so the releases are marked here
-only.
+The hand-off of release 1.2 is written from the ECO database by
+`make eco1-handoff`, and its manifest names commit 9d8a0c9 with the tree
+clean. It has an early and a late timing view per corner with the block's
+OCV. The hand-off check passed 58 checks on the release database's hand-off and
+its self-test failed on exactly the nine spoils; its run on the ECO's
+hand-off is in runs/f8_own_scripts.txt. Every other own
+script passed on both databases, the strict antenna check included.
+
+Release 1.1 was the tree of commit ba00e73 (run F7, runs/release_1_1.rst) and
+release 1.0 that of commit fb5356b (run F6). The repository keeps no tags, so
+the releases are marked here only.
 
 `signoff/pending` lists what is open, with its figure and cause. The design
 review (doc/design_review.rst) gives each review case with its test and
@@ -137,12 +149,14 @@ The test command, which CI runs:
 
     make check
 
-It checks the lock, the vectors against the model, the low-SNR branch
-choice on the model, the bench at LAGS = 3, the loop proof, the bench with
-coverage and mutants, the four-state simulation, the strict antenna check on
-a layout built to fail it, and the flow through placement with the early
-sign-off and the floorplan and scan check. It ends with a count of passed and
-failed steps.
+For the release configuration it checks the lock, the vectors against the
+model, the low-SNR branch choice on the model, the bench at LAGS = 3, the
+loop proof, the bench with coverage and mutants, the four-state simulation,
+the strict antenna check on a layout built to fail it, and the flow through
+placement with the early sign-off and the floorplan and scan check. For
+ECO 1 it applies the patches (`make eco1-sources`) and runs the ECO
+configuration's lock, design and bench with the patched RTL and bench. It ends
+with a count of passed and failed steps.
 
 | Target | Result |
 |---|---|
@@ -157,7 +171,10 @@ failed steps.
 | `make lags-check` | the bench at LAGS = 3 against vectors made for it |
 | `make cell-count` | placed standard cells of the final database, filler apart |
 | `make floorplan-picture` | the floorplan picture of the final database |
-| `make signoff` | everything above, the full sign-off, and the project's own scripts: scan shift simulation, four-state simulation, floorplan and scan check, clock trees, per-loop slack, pin order, the strict antenna check, cell count, hand-off check and the floorplan picture; `SIGNOFF_FLAGS` passes flags to `signoff run` (default `-j 8`) |
+| `make signoff` | everything above, the full sign-off of the release and of ECO 1, and the project's own scripts on both: scan shift simulation, four-state simulation, floorplan and scan check, clock trees, per-loop slack, pin order, the strict antenna check, cell count, hand-off check and the floorplan picture; `SIGNOFF_FLAGS` passes flags to `signoff run` (default `-j 8`) |
 | `make antenna-strict` | the kit's antenna deck made stricter at run time, on the final GDS (about 12 minutes) |
+| `make eco1-sources`, `make eco1-synth` | the patched RTL and bench of ECO 1 under `build/eco1/src`, and the synthesis of that RTL |
+| `make eco1-finish` | ECO 1 (`eco/eco1.tcl`) on the final database, then the finish stage on its result in `build/eco1/tree` |
+| `make eco1-views`, `make eco1-handoff` | views and hand-off of the ECO database, in `build/eco1/tree/build` |
 
 The build folder `build/` is made by the first target that needs it.
