@@ -98,8 +98,11 @@ The hand-off of release 1.2 is written from the ECO database by
 clean. It has an early and a late timing view per corner with the block's
 OCV. The hand-off check passed 58 checks on the release database's hand-off and
 its self-test failed on exactly the nine spoils; its run on the ECO's
-hand-off is in runs/f8_own_scripts.txt. Every other own
-script passed on both databases, the strict antenna check included.
+hand-off is in runs/f8_own_scripts.txt. Every own script that had ended when
+this was written passed: on the release database all of them, the strict
+antenna check included (0 markers), and on the ECO database the scan shift
+through all 16 chains. The ECO database's strict antenna check and hand-off
+check were still running.
 
 Release 1.1 was the tree of commit ba00e73 (run F7, runs/release_1_1.rst) and
 release 1.0 that of commit fb5356b (run F6). The repository keeps no tags, so
