@@ -195,11 +195,11 @@ counts cells and SRAMs over the core.
    * - F8
      - 9d8a0c9, make signoff in a clean checkout, release stages as built from empty that day
      - GDS, ECO 1, both sign-offs and both hand-offs
-     - +0.086 (ECO 1 passed)
+     - +0.086 (ECO 1 +0.087)
      - 0.00
-     - +0.032 (ECO 1 passed)
+     - +0.032 (ECO 1 +0.032)
      - 0
-     - 0 markers (ECO 1 in DRC at writing)
+     - 0 markers (both)
      - 898,761 (ECO 1 898,979)
      - eco1.rst
 

@@ -108,8 +108,10 @@ passed and only the mutant draw open (25 of 30), with the figures of run F7:
 setup +0.086 ns, hold +0.032 ns, 67.09 mW, 60,332 placed cells, and
 ``--record`` left runs/signoff.csv unchanged. The ECO's sign-off passed
 every check up to LVS, the frozen, slack and electrical checks among them,
-with the mutant draw open at the release's figure; its DRC was still running
-when this record was written (runs/f8_signoff.txt).
+29 checks in all (DRC and LVS, frozen and goals among them), and ended
+SIGNOFF OPEN with only the mutant draw open at the release's figure, setup
++0.087 ns and hold +0.032 ns (runs/f8_signoff.txt). make signoff took
+128 minutes.
 
 The frozen figures of the same ECO on this day's rebuild of the release
 database, in a run of the frozen check alone, were 21 cells added, none

@@ -42,7 +42,7 @@ clocks and 5% OCV.
 | LVS | clean | clean | met |
 | Antennas | no marker | 0 in sign-off, 0 in the project's strict check | met |
 | ECO 1: frozen design | no start cell moved or removed; ports, pins, pin order, outline, clock tree and placement kept | 0 moved, 0 removed, 21 added (goal at most 42), 388 nets rerouted, in the frozen check of the same ECO on this day's rebuild; F8's frozen check passed | met |
-| ECO 1: timing | as above | slack check of F8 passed (42 of 42); paths through the new cells +3.75 ns setup (data_index[1] to ahb_hrdata[0]) and +0.19 ns hold (ahb_hsel to error_first), both in the ECO script's own timing | met |
+| ECO 1: timing | as above | setup +0.087 ns, hold +0.032 ns (F8, ECO sign-off); paths through the new cells +3.75 ns setup (data_index[1] to ahb_hrdata[0]) and +0.19 ns hold (ahb_hsel to error_first), both in the ECO script's own timing | met |
 
 The specification's figure of about 32,000 cells was an estimate made before
 the first synthesis, which corrected it at LAGS = 1. The locked limit of
@@ -76,7 +76,7 @@ inside F8 itself.
 | Configuration | Verdict of F8 | Release verdict (`--release`) |
 |---|---|---|
 | `mendoza_ace` (release database) | SIGNOFF OPEN, 28 passed, only the mutant draw open | not run |
-| `mendoza_ace_eco1` (ECO 1) | still in DRC when this was written; every check before it passed but the open mutant draw (runs/f8_signoff.txt) | not run |
+| `mendoza_ace_eco1` (ECO 1) | SIGNOFF OPEN, 29 passed (frozen and goals among them), only the mutant draw open | not run |
 
 The release verdicts (`--release`) were not run for 1.2. A release run
 repeats every check, DRC included (50 minutes of F8's release sign-off), and
@@ -98,11 +98,10 @@ The hand-off of release 1.2 is written from the ECO database by
 clean. It has an early and a late timing view per corner with the block's
 OCV. The hand-off check passed 58 checks on the release database's hand-off and
 its self-test failed on exactly the nine spoils; its run on the ECO's
-hand-off is in runs/f8_own_scripts.txt. Every own script that had ended when
-this was written passed: on the release database all of them, the strict
-antenna check included (0 markers), and on the ECO database the scan shift
-through all 16 chains. The ECO database's strict antenna check and hand-off
-check were still running.
+hand-off is in runs/f8_own_scripts.txt. Every own script of
+F8 ended passed on both databases: the scan shift, the strict antenna
+check (0 markers on each GDS), cell count, loop report, and on the ECO's
+hand-off the hand-off check (58 checks) and its self-test (nine spoils).
 
 Release 1.1 was the tree of commit ba00e73 (run F7, runs/release_1_1.rst) and
 release 1.0 that of commit fb5356b (run F6). The repository keeps no tags, so
