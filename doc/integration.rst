@@ -108,6 +108,12 @@ ECO 1, which is release 1.2's hand-off. ECO 1 changes only logic behind
 ``ahb_hrdata`` and the two AHB decode registers, and the figures below are
 those of the release database where the two differ (runs/f8_own_scripts.txt
 gives both).
+Run F9 on commit 0f1778c, the release run of 1.2, wrote both hand-offs again
+from an empty build folder. Their LEF, four Liberty views, two SDC files and
+pin order equal F8's byte for byte, and their netlists equal F8's once the
+checkout path in net names is left out. Their GDS and SPEF files differ from
+F8's in size and were not compared further. The hand-off check passed on both
+(runs/f9_own_scripts.txt).
 
 The macro is handed over as one set of files, collected by ``make handoff``
 from the final database into ``build/handoff``. Every file is copied or

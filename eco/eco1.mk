@@ -89,7 +89,7 @@ eco1-handoff: $(ECO1_VIEWS_STAMP)
 # release. The scan shift still runs on the new netlist, and the strict antenna check on the new GDS.
 ECO1_BUILD = $(ECO1_TREE)/build
 
-.PHONY: eco1-scan-shift eco1-antenna-strict eco1-cell-count eco1-loop-report
+.PHONY: eco1-scan-shift eco1-antenna-strict eco1-cell-count eco1-loop-report eco1-paths
 
 eco1-scan-shift: $(ECO1_FINISH_STAMP)
 	SCAN_NETLIST=$(ECO1_BUILD)/final/mendoza_ace.v SCAN_WORK=$(ECO1)/scan bash scripts/scan_shift.sh
@@ -104,3 +104,11 @@ eco1-cell-count: $(ECO1_FINISH_STAMP)
 eco1-loop-report: $(ECO1_FINISH_STAMP)
 	BUILD=$(ECO1_BUILD) $(OPENROAD) scripts/loop_report.tcl > build/logs/eco1_loop_report.log 2>&1; \
 		status=$$?; grep '^loops' build/logs/eco1_loop_report.log; exit $$status
+
+# worst setup and hold through the added cells, with the sign-off's derates, one corner a session
+eco1-paths: $(ECO1_FINISH_STAMP)
+	for corner in slow fast; do \
+		(cd $(ECO1_TREE) && CORNER=$$corner $(OPENROAD) $(CURDIR)/eco/eco1_paths.tcl) \
+			> build/logs/eco1_paths_$$corner.log 2>&1 || { tail -5 build/logs/eco1_paths_$$corner.log; exit 1; }; \
+		grep '^eco1 paths' build/logs/eco1_paths_$$corner.log; \
+	done

@@ -202,6 +202,16 @@ counts cells and SRAMs over the core.
      - 0 markers (both)
      - 898,761 (ECO 1 898,979)
      - eco1.rst
+   * - F9
+     - 0f1778c, make signoff from an empty build folder in a clean checkout, then the sign-offs again in that folder
+     - GDS, ECO 1, both sign-offs, both release verdicts and both hand-offs
+     - +0.086 (ECO 1 +0.087)
+     - 0.00
+     - +0.032 (ECO 1 +0.032)
+     - 0
+     - 0 markers (both)
+     - 898,761 (ECO 1 898,979)
+     - eco1.rst
 
 From F1 on, the slack is from sign-off on extracted parasitics with
 propagated clocks, and the hold figure is the worst of every mode and corner.
@@ -209,9 +219,10 @@ Cell counts per LAGS value are in lags_choice.rst.
 
 signoff.csv holds the main figures that ``signoff run
 signoff/mendoza_ace.toml --record`` wrote, renewed on run F6 and written
-again unchanged by run F7. final_loops.rpt
+again unchanged by runs F7, F8 and F9, with the rows of ECO 1 from F8 on. final_loops.rpt
 (``make loop-report``, scripts/loop_report.tcl), final_clocks.rpt (``make
 clock-report``), pin_order.txt (scripts/pin_order.tcl), floorplan.png (``make
 floorplan-picture``) and layout.png (``make layout-picture``) are generated
 from run F6's final database by the scripts named. Run F7 gave the same
-files byte for byte.
+files byte for byte, and run F9 the same loop report, clock table, pin order
+and floorplan picture (layout.png was not drawn again).

@@ -98,10 +98,23 @@ lines:
    eco1: 60353 cells, cell area 898979 um2 without memories and fill, core 2230678 um2
    eco1: run time 1632 s
 
-The worst paths through the new cells, in the script's own timing on the new
-extraction, are +3.75 ns of setup (``data_index[1]`` to ``ahb_hrdata[0]``,
-against the 9 ns output budget on ``hclk``) and +0.19 ns of hold
-(``ahb_hsel`` to ``error_first``).
+The worst paths through the new cells are +3.75 ns of setup
+(``data_index[1]`` to ``ahb_hrdata[0]``, against the 9 ns output budget on
+``hclk``) and +0.19 ns of hold (``ahb_hsel`` to ``error_first``). These
+figures were first recorded with run F8. ``make eco1-paths``
+(eco/eco1_paths.tcl, added after release 1.2's commit) reads them with the
+sign-off's derates, one corner a session, and gives the same on F9's ECO
+database, which equals F8's:
+
+.. code-block:: text
+
+   eco1 paths: slow setup +3.748 ns from u_register_block.data_index[1]$_DFFE_PN0P_/Q to ahb_hrdata[0]
+   eco1 paths: slow hold +0.577 ns from ahb_hsel to u_register_block.error_first$_DFF_PN0_/D
+   eco1 paths: fast setup +8.241 ns from u_register_block.data_index[1]$_DFFE_PN0P_/Q to ahb_hrdata[6]
+   eco1 paths: fast hold +0.191 ns from ahb_hsel to u_register_block.error_first$_DFF_PN0_/D
+
+On the release database, which has no added cell, the script stops with an
+error.
 
 F8's sign-off of the release database ended SIGNOFF OPEN with 28 checks
 passed and only the mutant draw open (25 of 30), with the figures of run F7:
@@ -133,16 +146,80 @@ rerouted count is above the touched count.
      - 898,979 um2
    * - worst path through the new cells
      - none
-     - +3.75 ns setup, +0.19 ns hold (script's own timing)
+     - +3.75 ns setup, +0.19 ns hold (``make eco1-paths``)
    * - sign-off slack and electrical checks
      - passed
      - passed
 
-Not done: the release verdicts (``--release``) of both configurations,
-which repeat every check and did not fit in the session, and a rebuild of
-the release stages inside F8 itself. The final DEF and netlist of this day's
-rebuild could not be compared with F7's, because F7's files were not kept;
-their SHA-256 are eabcad3b7dd2... (mendoza_ace.def) and dead6d20ddf5...
-(mendoza_ace.v) for the next comparison. The netlist names 723 nets after the
-checkout path, so a comparison must come from the same path or leave those
-names out.
+Run F8 was not a release. Its release stages came from an earlier build, and
+the release verdicts were left for the next run, F9.
+
+Run F9
+------
+
+Run F9 is ``make signoff SIGNOFF_FLAGS="-j 8 --record --release" RUN=F9``
+from an empty build folder in a clean checkout of commit 0f1778c, whose
+tree is that of 9d8a0c9 apart from records. Make built every stage from
+synthesis to both hand-offs in 153 minutes (runs/f9_build.txt), and then both
+sign-off commands stopped at once:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The command records only in a run that is not a release, so make was
+stopped and ``make signoff SIGNOFF_FLAGS="-j 4 --record" RUN=F9`` was run
+in the same folder. It found every stage built by its content key, ran both
+sign-offs with the own scripts beside them, and ended with status 0 after
+80 minutes. The release runs, ``signoff run CONFIG -j 4 --release`` with an
+``--out`` of their own, ran beside it on the same databases. With four
+sign-offs at once the machine ran out of memory, and the kernel stopped the
+ECO's release run after LVS. That run was started again once the base's
+release run had ended, and ran whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of F9
+     - Release database
+     - ECO 1
+   * - ``--record``
+     - SIGNOFF OPEN, 28 passed, mutants open
+     - SIGNOFF OPEN, 29 passed, mutants open
+   * - ``--release``
+     - SIGNOFF FAIL, 29 passed, mutants failed
+     - SIGNOFF FAIL, 30 passed, mutants failed
+   * - setup, hold
+     - +0.086 ns, +0.032 ns
+     - +0.087 ns, +0.032 ns
+   * - mutants caught
+     - 25 of 30, control 16 of 20
+     - 25 of 30, control 16 of 20
+   * - frozen figures
+     - none frozen
+     - 21 added, 0 removed, 0 resized, 0 moved, 388 nets rerouted
+
+Both release runs passed the record check against runs/signoff.csv, and
+the ``--record`` runs left the file unchanged. The release runs left out the
+kit's extra DRC rules, which the command does not run in a release of over
+10,000 cells, and which the ``--record`` runs ran and passed. No run checked
+the kit's density rules, which the configuration does not ask for
+(runs/f9_signoff.txt).
+
+The final DEF and netlist of F9's release database equal those of the
+rebuild made in another checkout on the day of F8 (SHA-256 eabcad3b7dd2...
+and dead6d20ddf5...) once the checkout path in 723 net names is replaced by
+one name. The ECO database's DEF and netlist equal F8's in the same way.
+F7's own files were not kept, so F9 is compared with F7 by its recorded
+figures only, which it repeats. The loop report, pin order and floorplan
+picture of F9 equal the committed files byte for byte, and so does the
+clock report's table.
+
+Every own script passed on both databases (runs/f9_own_scripts.txt): the scan
+shift (16 chains), the four-state simulation, the floorplan and scan check,
+the strict antenna check (0 markers on each GDS, 14 on the layout built to
+fail it), the cell count (60,332 and 60,353), the loop report (worst +0.401 ns
+and +0.403 ns), and the hand-off check (58 checks on each hand-off, the
+self-test failing on exactly the nine spoils). The hand-off manifests name
+run F9 and commit 0f1778c with the tree clean. The own scripts of the first
+make were stopped with it and ran whole in the second.

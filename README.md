@@ -15,12 +15,11 @@ runs/layout.png.
 
 ## Targets and results
 
-Figures are from run F8, `make signoff` with `--record` in a clean checkout
-of commit 9d8a0c9, the tree of release 1.2 (runs/eco1.rst). The design
-figures are of the release database, which F8 signed off as it stands; the
-rows marked ECO 1 are of the ECO database, and ECO 1 leaves the others as
-they are. Slack is from sign-off on extracted parasitics with propagated
-clocks and 5% OCV.
+Figures are from run F9, `make signoff` from an empty build folder in a
+clean checkout of commit 0f1778c, the tree of release 1.2 (runs/eco1.rst).
+The design figures are of the release database; the rows marked ECO 1 are of
+the ECO database, and ECO 1 leaves the others as they are. Slack is from
+sign-off on extracted parasitics with propagated clocks and 5% OCV.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -41,8 +40,8 @@ clocks and 5% OCV.
 | DRC | no marker | 0 markers in 862 KLayout rules | met |
 | LVS | clean | clean | met |
 | Antennas | no marker | 0 in sign-off, 0 in the project's strict check | met |
-| ECO 1: frozen design | no start cell moved or removed; ports, pins, pin order, outline, clock tree and placement kept | 0 moved, 0 removed, 21 added (goal at most 42), 388 nets rerouted, in the frozen check of the same ECO on this day's rebuild; F8's frozen check passed | met |
-| ECO 1: timing | as above | setup +0.087 ns, hold +0.032 ns (F8, ECO sign-off); paths through the new cells +3.75 ns setup (data_index[1] to ahb_hrdata[0]) and +0.19 ns hold (ahb_hsel to error_first), both in the ECO script's own timing | met |
+| ECO 1: frozen design | no start cell moved or removed; ports, pins, pin order, outline, clock tree and placement kept | 0 moved, 0 removed, 0 resized, 21 added (goal at most 42), 388 nets rerouted | met |
+| ECO 1: timing | as above | setup +0.087 ns, hold +0.032 ns (ECO sign-off); paths through the new cells +3.75 ns setup (data_index[1] to ahb_hrdata[0]) and +0.19 ns hold (ahb_hsel to error_first), both from `make eco1-paths` on F9's ECO database | met |
 
 The specification's figure of about 32,000 cells was an estimate made before
 the first synthesis, which corrected it at LAGS = 1. The locked limit of
@@ -65,43 +64,44 @@ below global placement's 62% target density.
 **Release 1.2, not signed off.** Release 1.2 is the database of release 1.1
 with ECO 1, the `CONFIGURATION` register at 0x01C (runs/eco1.rst), made by a
 script on the routed database and signed off by its own configuration,
-`signoff/mendoza_ace_eco1.toml`. Run F8 ran `make signoff` in a clean
-checkout of commit 9d8a0c9. Its build folder held only the release's stages
-up to the final database, which had been built from an empty folder earlier
-the same day from sources that 9d8a0c9 leaves unchanged, so make took them as
-they were by their content keys and built the rest: the views, ECO 1, its
-views and both hand-offs. The release's stages were therefore not rebuilt
-inside F8 itself.
+`signoff/mendoza_ace_eco1.toml`. Its tree is commit 0f1778c, and run F9 built
+it from an empty build folder in a clean checkout of that commit: every stage
+from synthesis to the final database, the views, ECO 1 and both hand-offs.
+F9's first `make signoff` asked for `--record` and `--release` together,
+which the command refuses, so both sign-offs stopped at once and make was
+stopped. A second `make signoff` with `--record` in the same folder found
+every stage built and ran both sign-offs and the own scripts, and the release
+runs ran beside it on the same databases.
 
-| Configuration | Verdict of F8 | Release verdict (`--release`) |
+| Configuration | Sign-off with `--record` (F9) | Release verdict (`--release`, F9) |
 |---|---|---|
-| `mendoza_ace` (release database) | SIGNOFF OPEN, 28 passed, only the mutant draw open | not run |
-| `mendoza_ace_eco1` (ECO 1) | SIGNOFF OPEN, 29 passed (frozen and goals among them), only the mutant draw open | not run |
+| `mendoza_ace` (release database) | SIGNOFF OPEN, 28 passed, only the mutant draw open | SIGNOFF FAIL, 29 passed, the mutant draw failed |
+| `mendoza_ace_eco1` (ECO 1) | SIGNOFF OPEN, 29 passed (frozen and goals among them), only the mutant draw open | SIGNOFF FAIL, 30 passed, the mutant draw failed |
 
-The release verdicts (`--release`) were not run for 1.2. A release run
-repeats every check, DRC included (50 minutes of F8's release sign-off), and
-the two did not fit in the session after F8. A release allows nothing open,
-so with the mutant draw open each would end in SIGNOFF FAIL, as F7's did for
-1.1; that is inferred, not run.
-
-What is signed off: nothing, because only SIGNOFF PASS signs off. The release
-configuration passed every check but the mutant draw, which is open at 25 of
+What is signed off: nothing, because only SIGNOFF PASS signs off. Both
+configurations passed every check but the mutant draw, which is open at 25 of
 30 caught where 26 are needed. It has been missed after every round of
 better tests, so it stays on the pending list with its best figure. The five
 survivors are the same in both draws and change no port in any cycle, and
 `signoff/pending` gives the reason for each. The RTL and the draw stay as they
-are. ECO 1's frozen check passed in F8; the same ECO on this day's rebuild moved
-and removed no cell and added 21 against a ceiling of 42.
+are. ECO 1 moved, removed and resized no cell and added 21 against a ceiling
+of 42. The release runs leave out the kit's extra DRC rules at this size,
+which the `--record` runs ran and passed, and no run checks the kit's
+density rules, which the configuration does not ask for.
+
+The final DEF and netlist of F9 equal those of the rebuild made on the day of
+run F8, and F9's ECO database those of F8's, once the checkout path in 723 net
+names is left out. Release 1.1's own files (run F7) were not kept, so the
+rebuilt database matches 1.1 by its recorded figures, which F9 repeats, and
+not byte for byte.
 
 The hand-off of release 1.2 is written from the ECO database by
-`make eco1-handoff`, and its manifest names commit 9d8a0c9 with the tree
-clean. It has an early and a late timing view per corner with the block's
-OCV. The hand-off check passed 58 checks on the release database's hand-off and
-its self-test failed on exactly the nine spoils; its run on the ECO's
-hand-off is in runs/f8_own_scripts.txt. Every own script of
-F8 ended passed on both databases: the scan shift, the strict antenna
-check (0 markers on each GDS), cell count, loop report, and on the ECO's
-hand-off the hand-off check (58 checks) and its self-test (nine spoils).
+`make eco1-handoff`, and its manifest names run F9 and commit 0f1778c with
+the tree clean. It has an early and a late timing view per corner with the
+block's OCV. Every own script of F9 passed on both databases
+(runs/f9_own_scripts.txt): the scan shift, the strict antenna check (0
+markers on each GDS), cell count, loop report, and on each hand-off the
+hand-off check (58 checks) and its self-test (nine spoils).
 
 Release 1.1 was the tree of commit ba00e73 (run F7, runs/release_1_1.rst) and
 release 1.0 that of commit fb5356b (run F6). The repository keeps no tags, so
@@ -178,5 +178,6 @@ with a count of passed and failed steps.
 | `make eco1-sources`, `make eco1-synth` | the patched RTL and bench of ECO 1 under `build/eco1/src`, and the synthesis of that RTL |
 | `make eco1-finish` | ECO 1 (`eco/eco1.tcl`) on the final database, then the finish stage on its result in `build/eco1/tree` |
 | `make eco1-views`, `make eco1-handoff` | views and hand-off of the ECO database, in `build/eco1/tree/build` |
+| `make eco1-paths` | worst setup and hold through the cells that ECO 1 added, at both corners with the sign-off's derates |
 
 The build folder `build/` is made by the first target that needs it.
