@@ -490,3 +490,8 @@ Not checked
 - The GDS against the abstract beyond the signal pins. The supply straps
   and the obstructions are not compared with the layout.
 - Any corner between slow and fast, and the shift mode as a timing view.
+- The kit's density rules. The macro has no metal fill, and a probe on run
+  F9's release database found it below the kit's minimum global density on
+  Activ and on Metal1 to TopMetal1 (Metal5 6.3% against 35%). The chip's
+  fill must cover the outline, or a fill inside the macro must be added
+  first.

@@ -206,6 +206,50 @@ kit's extra DRC rules, which the command does not run in a release of over
 the kit's density rules, which the configuration does not ask for
 (runs/f9_signoff.txt).
 
+A probe after F9 ran the DRC check alone on F9's release database from a
+scratch copy of the configuration with the kit's density rules turned on.
+The density deck ended after 771 s and the probe was then stopped. The block
+has no metal fill, and every global minimum but GatPoly's is missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit's window
+   * - Activ
+     - 33.92%
+     - 35% to 55%
+   * - GatPoly
+     - 22.97%
+     - at least 15%
+   * - Metal1
+     - 27.01%
+     - 35% to 60%
+   * - Metal2
+     - 12.63%
+     - 35% to 60%
+   * - Metal3
+     - 16.32%
+     - 35% to 60%
+   * - Metal4
+     - 10.30%
+     - 35% to 60%
+   * - Metal5
+     - 6.33%
+     - 35% to 60%
+   * - TopMetal1
+     - 11.39%
+     - 25% to 70%
+   * - TopMetal2
+     - 0.00%
+     - 25% to 70%
+
+Metal1 to Metal5 also miss the 25% coverage of an 800 um window (M1Fil.h to
+M5Fil.h). TopMetal2 belongs to the chip. The rest needs fill inside the
+macro or a fill by the chip that reaches into it, and the integration notes
+do not yet say which; it is open for the next release.
+
 The final DEF and netlist of F9's release database equal those of the
 rebuild made in another checkout on the day of F8 (SHA-256 eabcad3b7dd2...
 and dead6d20ddf5...) once the checkout path in 723 net names is replaced by

@@ -86,8 +86,12 @@ survivors are the same in both draws and change no port in any cycle, and
 `signoff/pending` gives the reason for each. The RTL and the draw stay as they
 are. ECO 1 moved, removed and resized no cell and added 21 against a ceiling
 of 42. The release runs leave out the kit's extra DRC rules at this size,
-which the `--record` runs ran and passed, and no run checks the kit's
-density rules, which the configuration does not ask for.
+which the `--record` runs ran and passed, and no sign-off run checks the kit's
+density rules, which the configuration does not ask for. A probe with them
+turned on found the unfilled block below the kit's minimum density on
+Activ, Metal1 to Metal5 and TopMetal1 (Metal5 6.3% against 35%, runs/eco1.rst).
+The macro has no metal fill, and whether the macro or the chip fills it is
+open.
 
 The final DEF and netlist of F9 equal those of the rebuild made on the day of
 run F8, and F9's ECO database those of F8's, once the checkout path in 723 net
