@@ -44,7 +44,11 @@ by their ports) and adds only combinational cells:
 
 The estimate is these 21 cells and no antenna diode, since every new net is
 short and lies beside the register block; the goal on ``cells_added`` is
-twice that, 42. The new cells start at the mean of the pins that they
+twice that, 42. This estimate was not made ahead of the run that it
+describes. The first estimate, 20 cells with a goal of 40, came before the
+first run, which added 19 (commit d816f4d). The figure of 21 and the goal of
+42 landed in commit 8aec894 together with the two buffers and the result of
+the run that added 21, so the history shows it only after that run. The new cells start at the mean of the pins that they
 connect and are legalized into the nearest free sites, with every start cell
 locked. The nets whose pins changed lose their wires and are routed again
 (global route incremental, then the detailed router with the antenna rounds

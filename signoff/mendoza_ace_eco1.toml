@@ -4,8 +4,12 @@ patience = 4
 
 [files]
 synth = "build/eco1/synth/mendoza_ace.v"
-odb = "build/eco1/tree/build/final/mendoza_ace.odb"
-gds = "build/eco1/tree/build/final/mendoza_ace.gds"
+odb = "build/fill/tree/build/final/mendoza_ace.odb"
+gds = "build/fill/tree/build/final/mendoza_ace.gds"
+
+# the filled database of ECO 1 is the release; its metal, Activ and GatPoly fill are held to the kit's density rules
+[decks]
+density = true
 
 # the routed database of release 1.1 is the start
 # Filler needs no except entry: an entry for FILLER_* failed the check as matching no change, since the
