@@ -3,7 +3,7 @@ LAGS ?= 1
 CONFIG := signoff/mendoza_ace.toml
 SIGNOFF_FLAGS ?= -j 8
 
-.PHONY: all check cases check-cases prove four-state bench early clean pin-order loop-report signoff \
+.PHONY: all layout-picture check cases check-cases prove four-state bench early clean pin-order loop-report signoff \
 	antenna-strict antenna-selftest low-snr lags-check cell-count
 
 all: place
@@ -13,6 +13,13 @@ include flow/backend.mk
 include flow/handoff.mk
 include eco/eco1.mk
 include flow/fill.mk
+
+# layout pictures of the filled database: the whole block's metal, and the north-east corner with its fill
+layout-picture: $(FILL_STAMP)
+	klayout -zz -rd gds=$(FILL_BUILD)/final/mendoza_ace.gds -rd png=$(FILL_BUILD)/final/layout.png \
+		-r scripts/layout_picture.py
+	klayout -zz -rd gds=$(FILL_BUILD)/final/mendoza_ace.gds -rd png=$(FILL_BUILD)/final/layout_corner.png \
+		-rd window=1813.56,1209,1858.56,1239 -rd layers=1,5,8 -rd width=800 -r scripts/layout_picture.py
 
 cases:
 	$(PYTHON) tests/generate_cases.py --lags $(LAGS)

@@ -15,6 +15,62 @@ obstructs Metal1 to TopMetal1 over the whole outline, pin shapes apart. The
 macro's supply pins are the vertical TopMetal1 straps (``VDD`` and ``VSS``),
 which the chip joins from TopMetal2.
 
+The macro is fill-complete on Activ, GatPoly and Metal1 to TopMetal1: it
+carries its own fill on those layers and meets the kit's density rules on
+them by itself, globally and, on Activ and Metal1 to Metal5, in every 800 um
+window (runs/fill.rst). The chip must not fill inside the outline on those
+layers. TopMetal2 carries nothing of the macro's, so the chip's fill covers
+TopMetal2 over the outline, and the kit's TopMetal2 density rule is judged on
+the chip.
+
+The kit's density deck, in the release verdict of run F10 on the filled
+database, gave these global densities over the die (drawing and filler
+datatypes), and no 800 um window outside the kit's limits on the layers that
+have window rules (Activ and Metal1 to Metal5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit
+   * - Activ
+     - 35.97%
+     - 35% to 55%
+   * - GatPoly
+     - 23.02%
+     - at least 15%
+   * - Metal1
+     - 39.18%
+     - 35% to 60%
+   * - Metal2
+     - 35.26%
+     - 35% to 60%
+   * - Metal3
+     - 37.62%
+     - 35% to 60%
+   * - Metal4
+     - 44.98%
+     - 35% to 60%
+   * - Metal5
+     - 46.72%
+     - 35% to 60%
+   * - TopMetal1
+     - 30.20%
+     - 25% to 70%
+   * - TopMetal2
+     - 0%, the chip's
+     - 25% to 70%
+
+Metal2 is 0.26 points above its minimum, so a later change that adds
+Metal2 wiring or keeps more nets clear of fill must be measured again.
+
+The fill of release 1.3 breaks one rule of the kit's extra set: 202 pairs of
+metal fill tiles on Metal2 to Metal5 lie closer than the filler space of
+0.42 um (M2Fil.b to M5Fil.b, run F10). The main rules, which a release run
+checks, pass. The chip's DRC with the extra rules will show these markers
+until the fill is corrected (runs/fill.rst).
+
 Pins are grouped by edge so that each interface faces its partner:
 
 .. list-table::
@@ -114,6 +170,11 @@ pin order equal F8's byte for byte, and their netlists equal F8's once the
 checkout path in net names is left out. Their GDS and SPEF files differ from
 F8's in size and were not compared further. The hand-off check passed on both
 (runs/f9_own_scripts.txt).
+The hand-off of release 1.3 is written from the filled database by
+``make fill-handoff`` (run F10 on commit afed9d4). Its GDS carries the fill,
+and its views and parasitics come from the filled database, whose extraction
+is that of the unfilled one because the extractor does not read fill. The
+hand-off check passed on it (runs/f10_own_scripts.txt).
 
 The macro is handed over as one set of files, collected by ``make handoff``
 from the final database into ``build/handoff``. Every file is copied or
@@ -128,7 +189,8 @@ set as the chip's tools will and prints one line per check.
    * - File
      - Contents
    * - ``mendoza_ace.gds``
-     - routed macro with fill, SRAM and standard-cell layouts included
+     - routed macro with filler cells and metal, Activ and GatPoly fill, SRAM
+       and standard-cell layouts included
    * - ``mendoza_ace.lef``
      - abstract: outline, signal and supply pins, obstructions
    * - ``mendoza_ace_slow_1p08V_125C_late.lib``,
@@ -138,7 +200,7 @@ set as the chip's tools will and prints one line per check.
        ``mendoza_ace_fast_1p32V_m40C_early.lib``
      - timing views at the fast corner, for setup and for hold
    * - ``mendoza_ace.v``
-     - final netlist without fill, supplies not connected
+     - final netlist without filler cells, supplies not connected
    * - ``mendoza_ace_slow.spef``, ``mendoza_ace_fast.spef``
      - extracted parasitics for the slow and fast corners
    * - ``mendoza_ace_func.sdc``, ``mendoza_ace_shift.sdc``
@@ -490,8 +552,7 @@ Not checked
 - The GDS against the abstract beyond the signal pins. The supply straps
   and the obstructions are not compared with the layout.
 - Any corner between slow and fast, and the shift mode as a timing view.
-- The kit's density rules. The macro has no metal fill, and a probe on run
-  F9's release database found it below the kit's minimum global density on
-  Activ and on Metal1 to TopMetal1 (Metal5 6.3% against 35%). The chip's
-  fill must cover the outline, or a fill inside the macro must be added
-  first.
+- The fill's effect on timing by the sign-off. Its extraction leaves the fill
+  out, so the views and parasitics carry no fill capacitance. A bound with
+  every fill shape tied to ground met timing in both modes at both corners
+  (runs/fill.rst).

@@ -20,7 +20,7 @@ ECO_STAMP = build/eco/.key-$(ECO_KEY)
 FINISH_STAMP = build/final/.key-$(FINISH_KEY)
 VIEWS_STAMP = build/views/.key-$(VIEWS_KEY)
 
-.PHONY: cts route eco finish views signoff-full clock-report scan-shift layout-picture
+.PHONY: cts route eco finish views signoff-full clock-report scan-shift
 
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
@@ -103,9 +103,6 @@ clock-report: $(FINISH_STAMP)
 scan-shift: $(FINISH_STAMP)
 	bash scripts/scan_shift.sh
 
-layout-picture: $(FINISH_STAMP)
-	klayout -zz -rd gds=build/final/mendoza_ace.gds -rd png=build/final/mendoza_ace.png \
-		-r scripts/layout_picture.py
 
 signoff-full: $(FINISH_STAMP) $(VIEWS_STAMP)
 	signoff run $(CONFIG)

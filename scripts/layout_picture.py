@@ -11,10 +11,10 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# metal and fill
+# metal, and fill in a window
 # Cells are drawn as their metal and the block's wiring above them, which shows the SRAM rows, the grid and the
-# routing density. Fill (datatype 22) is drawn in paler colours of its layer, Activ and GatPoly fill too; other
-# device layers would only grey the picture out.
+# routing density. Fill (datatype 22) is drawn only in a window, in paler colours of its layer, Activ and GatPoly
+# fill too: over the whole block it would hide the wiring, as other device layers would.
 shown = {8: "#3050c0", 10: "#c04040", 30: "#40a040", 50: "#c0a000", 67: "#a040c0", 126: "#606060"}
 fill = {1: "#80c080", 5: "#e08080", 8: "#a0b0e8", 10: "#e8a8a8", 30: "#a8d8a8", 50: "#e8d890", 67: "#d8a8e8",
         126: "#c0c0c0"}
@@ -30,7 +30,7 @@ while not layer.at_end():
     colour = None
     if info is not None and info.datatype == 0 and info.layer in shown:
         colour = shown[info.layer]
-    elif info is not None and info.datatype == 22 and info.layer in fill:
+    elif info is not None and info.datatype == 22 and info.layer in fill and "window" in globals():
         colour = fill[info.layer]
     properties.visible = colour is not None
     if colour is not None:

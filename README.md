@@ -11,15 +11,18 @@ combiner. It is one flat hard macro in IHP SG13G2 with four 256x64 SRAMs.
 
 The picture is drawn from the final database by `make floorplan-picture`
 (scripts/floorplan_picture.tcl and .py). The routed layout is in
-runs/layout.png.
+runs/layout.png, and runs/layout_corner.png shows the north-east corner with
+its fill.
 
 ## Targets and results
 
-Figures are from run F9, `make signoff` from an empty build folder in a
-clean checkout of commit 0f1778c, the tree of release 1.2 (runs/eco1.rst).
-The design figures are of the release database; the rows marked ECO 1 are of
-the ECO database, and ECO 1 leaves the others as they are. Slack is from
-sign-off on extracted parasitics with propagated clocks and 5% OCV.
+Figures are from run F10, `make signoff` with `--record` on commit afed9d4
+(runs/fill.rst), and its release verdicts. The design figures are of the
+release database; the rows marked ECO 1 and fill are of the filled ECO
+database, which is release 1.3, and which leaves the others as they are.
+Slack is from sign-off on extracted parasitics with propagated clocks and 5%
+OCV; the sign-off's extraction leaves the fill out, and the fill row gives
+the project's bound with the fill tied to ground.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -37,11 +40,13 @@ sign-off on extracted parasitics with propagated clocks and 5% OCV.
 | Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | open |
 | Coverage | 90% of lines and branches | 100% of lines (766), 97.6% of branches (325 of 333) | met |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | met |
-| DRC | no marker | 0 markers in 862 KLayout rules | met |
+| DRC | no marker | release database: 0 markers, the kit's extra rules included; filled database: 202 markers of the extra rules on fill-to-fill space (M2Fil.b to M5Fil.b) and TopMetal2 density, no marker of the main rules | open on the filled database |
 | LVS | clean | clean | met |
 | Antennas | no marker | 0 in sign-off, 0 in the project's strict check | met |
 | ECO 1: frozen design | no start cell moved or removed; ports, pins, pin order, outline, clock tree and placement kept | 0 moved, 0 removed, 0 resized, 21 added (goal at most 42), 388 nets rerouted | met |
-| ECO 1: timing | as above | setup +0.087 ns, hold +0.032 ns (ECO sign-off); paths through the new cells +3.75 ns setup (data_index[1] to ahb_hrdata[0]) and +0.19 ns hold (ahb_hsel to error_first), both from `make eco1-paths` on F9's ECO database | met |
+| ECO 1: timing | as above | setup +0.087 ns, hold +0.032 ns (sign-off of the filled database); paths through the new cells +3.75 ns setup (data_index[1] to ahb_hrdata[0]) and +0.19 ns hold (ahb_hsel to error_first), both from `make eco1-paths` on F9's ECO database | met |
+| Fill: density | the kit's density rules on every layer that the macro owns | Activ 35.97%, GatPoly 23.02%, Metal1 39.18%, Metal2 35.26%, Metal3 37.62%, Metal4 44.98%, Metal5 46.72%, TopMetal1 30.20%, and every 800 um window within limits (sign-off DRC with density on) | met; TopMetal2 0%, the chip's layer, pending |
+| Fill: timing | as above, with the fill's capacitance | setup +0.056 ns and hold +0.027 ns worst over both modes at both corners with every fill shape tied to ground (`make fill-timing`) | met, by the project's bound |
 
 The specification's figure of about 32,000 cells was an estimate made before
 the first synthesis, which corrected it at LAGS = 1. The locked limit of
@@ -61,55 +66,69 @@ below global placement's 62% target density.
 
 ## Status and release
 
-**Release 1.2, not signed off.** Release 1.2 is the database of release 1.1
-with ECO 1, the `CONFIGURATION` register at 0x01C (runs/eco1.rst), made by a
-script on the routed database and signed off by its own configuration,
-`signoff/mendoza_ace_eco1.toml`. Its tree is commit 0f1778c, and run F9 built
-it from an empty build folder in a clean checkout of that commit: every stage
-from synthesis to the final database, the views, ECO 1 and both hand-offs.
-F9's first `make signoff` asked for `--record` and `--release` together,
-which the command refuses, so both sign-offs stopped at once and make was
-stopped. A second `make signoff` with `--record` in the same folder found
-every stage built and ran both sign-offs and the own scripts, and the release
-runs ran beside it on the same databases.
+**Release 1.3, not signed off.** Release 1.3 is release 1.2 (the database of
+release 1.1 with ECO 1, the `CONFIGURATION` register at 0x01C,
+runs/eco1.rst) with fill on every layer that the macro owns: metal fill on
+Metal1 to Metal5 and TopMetal1 in the database, and Activ and GatPoly fill in
+the GDS (runs/fill.rst). No cell, wire or via changed: the filled DEF without
+its fill and both netlists equal ECO 1's (`make fill-compare`). The
+configuration `signoff/mendoza_ace_eco1.toml` now signs off the filled
+database with the kit's density rules on; the configuration of 1.1's
+database is unchanged. The tree is commit afed9d4, and run F10 ran
+`make signoff` with `--record` on it, with the release verdicts of both
+configurations in runs of their own beside it. The build folder was empty at
+the start of the session, and the stages up to ECO 1's finish stage and the
+fill were built from it earlier that day from files that afed9d4 leaves
+unchanged, so F10 is not one `make signoff` from an empty folder.
 
-| Configuration | Sign-off with `--record` (F9) | Release verdict (`--release`, F9) |
+| Configuration | Sign-off with `--record` (F10) | Release verdict (`--release`, F10) |
 |---|---|---|
-| `mendoza_ace` (release database) | SIGNOFF OPEN, 28 passed, only the mutant draw open | SIGNOFF FAIL, 29 passed, the mutant draw failed |
-| `mendoza_ace_eco1` (ECO 1) | SIGNOFF OPEN, 29 passed (frozen and goals among them), only the mutant draw open | SIGNOFF FAIL, 30 passed, the mutant draw failed |
+| `mendoza_ace` (release database of 1.1) | SIGNOFF OPEN, 28 passed, only the mutant draw open | SIGNOFF FAIL, 29 passed, the mutant draw failed |
+| `mendoza_ace_eco1` (filled database, release 1.3) | SIGNOFF FAIL, 28 passed; DRC failed on 202 filler-space markers of the kit's extra rules (M2Fil.b to M5Fil.b) beside the TopMetal2 density, and the mutant draw is open | SIGNOFF FAIL, 29 passed, the mutant draw and the TopMetal2 density failed |
 
-What is signed off: nothing, because only SIGNOFF PASS signs off. Both
-configurations passed every check but the mutant draw, which is open at 25 of
-30 caught where 26 are needed. It has been missed after every round of
-better tests, so it stays on the pending list with its best figure. The five
-survivors are the same in both draws and change no port in any cycle, and
-`signoff/pending` gives the reason for each. The RTL and the draw stay as they
-are. ECO 1 moved, removed and resized no cell and added 21 against a ceiling
-of 42. The release runs leave out the kit's extra DRC rules at this size,
-which the `--record` runs ran and passed, and no sign-off run checks the kit's
-density rules, which the configuration does not ask for. A probe with them
-turned on found the unfilled block below the kit's minimum density on
-Activ, Metal1 to Metal5 and TopMetal1 (Metal5 6.3% against 35%, runs/eco1.rst).
-The macro has no metal fill, and whether the macro or the chip fills it is
-open.
+What is signed off: nothing, because only SIGNOFF PASS signs off. The
+release database of 1.1 passed every check but the mutant draw, which is open
+at 25 of 30 caught where 26 are needed. The filled database of 1.3 missed
+three things. The kit's extra rules found 202 pairs of fill tiles closer than
+the filler space of 0.42 um on Metal2 to Metal5, which the fill script does
+not yet prevent where two free areas nearly touch; the fix is known and not
+made (runs/fill.rst). The kit's global TopMetal2 density is 0%: TopMetal2
+belongs to the chip, so the macro draws nothing on it and the chip's fill
+covers it. And the mutant draw is open as above. All three stand on the
+pending list. Every density rule of the layers that the macro owns passed,
+globally and in 800 um windows, with no marker of the main rules on the fill,
+LVS clean and the routing check's trace finding no short of fill to any
+net. The mutant draw has been missed after every round of better tests, so it
+stays on the pending list with its best figure; the five survivors change no
+port in any cycle, and `signoff/pending` gives the reason for each. The RTL and the draw stay as
+they are.
 
-The final DEF and netlist of F9 equal those of the rebuild made on the day of
-run F8, and F9's ECO database those of F8's, once the checkout path in 723 net
-names is left out. Release 1.1's own files (run F7) were not kept, so the
-rebuilt database matches 1.1 by its recorded figures, which F9 repeats, and
-not byte for byte.
+The sign-off's extraction leaves the fill out, which stands in
+`signoff/pending` as a `tool:` row. `make fill-timing` stands in for it: with
+every fill shape tied to ground in a scratch copy, the worst setup is
++0.056 ns and the worst hold +0.027 ns over both modes at both corners. The
+nets of the paths that missed that bound with the first round of fill keep
+2 um from the fill. The release runs leave out the kit's extra DRC rules at
+this size, which the `--record` runs ran; on the filled database they found
+the filler-space markers above.
 
-The hand-off of release 1.2 is written from the ECO database by
-`make eco1-handoff`, and its manifest names run F9 and commit 0f1778c with
+The hand-off of release 1.3 is written from the filled database by
+`make fill-handoff`, and its manifest names run F10 and commit afed9d4 with
 the tree clean. It has an early and a late timing view per corner with the
-block's OCV. Every own script of F9 passed on both databases
-(runs/f9_own_scripts.txt): the scan shift, the strict antenna check (0
-markers on each GDS), cell count, loop report, and on each hand-off the
-hand-off check (58 checks) and its self-test (nine spoils).
+block's OCV, written from the filled database. Every own script of F10
+passed on both databases (runs/f10_own_scripts.txt): the scan shift, the
+four-state simulation, the floorplan and scan check, the strict antenna check
+(0 markers on each GDS), cell count (60,332 and 60,353), loop report (worst
++0.401 ns and +0.403 ns), on each hand-off the hand-off check (58 checks) and
+its self-test (nine spoils), and on the filled database the fill comparison
+with its self-test and the timing bound. The loop report, clock table, pin
+order and floorplan picture of the release database equal the committed
+files.
 
-Release 1.1 was the tree of commit ba00e73 (run F7, runs/release_1_1.rst) and
-release 1.0 that of commit fb5356b (run F6). The repository keeps no tags, so
-the releases are marked here only.
+Release 1.2 was the tree of commit 0f1778c (run F9, runs/eco1.rst), release
+1.1 that of commit ba00e73 (run F7, runs/release_1_1.rst) and release 1.0
+that of commit fb5356b (run F6). The repository keeps no tags, so the
+releases are marked here only.
 
 `signoff/pending` lists what is open, with its figure and cause. The design
 review (doc/design_review.rst) gives each review case with its test and
@@ -169,7 +188,7 @@ with a count of passed and failed steps.
 | `make cases` | regenerates the vectors from the model |
 | `make prove` | proves the rebuilt averaging loop for every k |
 | `make place` | synthesis, floorplan, scan, grid and placement |
-| `make finish` | clock tree, routing, ECO, fill, GDS, netlist and parasitics |
+| `make finish` | clock tree, routing, ECO, filler cells, GDS, netlist and parasitics |
 | `make views` | LEF abstract, and early (hold) and late (setup) Liberty views at the slow and fast corners, with the block's 5% OCV |
 | `make handoff` | GDS, LEF, early and late Liberty at both corners, netlist, SPEF, SDC per mode, pin order and a manifest in `build/handoff` (`RUN=name` names the run) |
 | `make handoff-check` | reads the hand-off views as integration will: ports, pin edges, supply pins, the abstract's cover of each layer, every Liberty arc against the block's own timing within 10 ps, and port setup and hold against the link budgets; `make handoff-selftest` runs it on views spoiled on purpose |
@@ -177,11 +196,16 @@ with a count of passed and failed steps.
 | `make lags-check` | the bench at LAGS = 3 against vectors made for it |
 | `make cell-count` | placed standard cells of the final database, filler apart |
 | `make floorplan-picture` | the floorplan picture of the final database |
-| `make signoff` | everything above, the full sign-off of the release and of ECO 1, and the project's own scripts on both: scan shift simulation, four-state simulation, floorplan and scan check, clock trees, per-loop slack, pin order, the strict antenna check, cell count, hand-off check and the floorplan picture; `SIGNOFF_FLAGS` passes flags to `signoff run` (default `-j 8`) |
+| `make signoff` | everything above, the full sign-off of the release database and of the filled ECO database, and the project's own scripts on both: scan shift simulation, four-state simulation, floorplan and scan check, clock trees, per-loop slack, pin order, the strict antenna check, cell count, hand-off check and the floorplan picture, and on the filled database the fill comparison and the timing bound with grounded fill; `SIGNOFF_FLAGS` passes flags to `signoff run` (default `-j 8`) |
 | `make antenna-strict` | the kit's antenna deck made stricter at run time, on the final GDS (about 12 minutes) |
 | `make eco1-sources`, `make eco1-synth` | the patched RTL and bench of ECO 1 under `build/eco1/src`, and the synthesis of that RTL |
 | `make eco1-finish` | ECO 1 (`eco/eco1.tcl`) on the final database, then the finish stage on its result in `build/eco1/tree` |
 | `make eco1-views`, `make eco1-handoff` | views and hand-off of the ECO database, in `build/eco1/tree/build` |
 | `make eco1-paths` | worst setup and hold through the cells that ECO 1 added, at both corners with the sign-off's derates |
+| `make fill` | metal, Activ and GatPoly fill on the ECO database (scripts/fill_shapes.py), in two rounds with the nets that the timing bound finds critical kept clear of the second; database, DEF, netlists, parasitics and GDS in `build/fill/tree/build/final` |
+| `make fill-views`, `make fill-handoff` | views and hand-off of the filled database, the hand-off of release 1.3, in `build/fill/tree/build` |
+| `make fill-compare` | the filled DEF without its fill and both netlists against ECO 1's; `make fill-compare-selftest` runs it on a copy with one cell moved |
+| `make fill-timing` | worst setup and hold of both modes at both corners with every fill shape tied to ground, beside the slack as extracted; fails on a negative slack |
+| `make layout-picture` | runs/layout.png and the corner picture with its fill, from the filled GDS |
 
 The build folder `build/` is made by the first target that needs it.
