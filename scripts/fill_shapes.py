@@ -10,6 +10,8 @@ import pya
 
 FILL = 22
 NOFILL = 23
+# the kit's least space between filler shapes of one layer, by GDS layer
+FILL_SPACE = {1: 0.42, 5: 0.8, 8: 0.42, 10: 0.42, 30: 0.42, 50: 0.42, 67: 0.42, 126: 3.0}
 SRAM_LAYERS = {8, 10, 30, 50}
 MANUFACTURING_GRID = 5
 
@@ -147,7 +149,46 @@ def fill_passes(region, layer, passes):
         box = polygon.bbox()
         if not polygon.is_box() or any(value % MANUFACTURING_GRID for value in (box.left, box.bottom, box.right, box.top)):
             sys.exit(f"fill: tile {box} on {layer}/{FILL} is not a box on the manufacturing grid")
-    return placed
+    return drop_close(placed, layer, tile_index)
+
+
+def box_distance(a, b):
+    dx = max(0, b.left - a.right, a.left - b.right)
+    dy = max(0, b.bottom - a.top, a.bottom - b.top)
+    return (dx * dx + dy * dy) ** 0.5
+
+
+# Tiles of neighbouring free polygons lie on separate grids and can come closer than the filler space, corner to
+# corner too. Of each such pair the tile nearer the top right goes; the check is repeated until no pair is left.
+def drop_close(placed, layer, tile_index):
+    space = nm(FILL_SPACE[layer])
+    boxes = [polygon.bbox() for polygon in placed.each()]
+    # tiles that touch, at a corner too, are one polygon after a merge with minimum coherence
+    if pya.Region(boxes).merged(True, 0).count() != len(boxes):
+        sys.exit(f"fill: tiles on {layer}/{FILL} touch or overlap")
+    dropped = set()
+    for _ in range(10):
+        region = pya.Region([box for box in boxes if (box.left, box.bottom) not in dropped])
+        pairs = region.space_check(space, False, pya.Metrics.Euclidian, None, None, None)
+        if pairs.is_empty():
+            break
+        near = sorted((polygon.bbox() for polygon in region.interacting(pairs.polygons(1)).each()),
+                      key=lambda box: (box.left, box.bottom))
+        for index, first in enumerate(near):
+            if (first.left, first.bottom) in dropped:
+                continue
+            for second in near[index + 1:]:
+                if (second.left, second.bottom) not in dropped and box_distance(first, second) < space:
+                    dropped.add((second.left, second.bottom))
+    else:
+        sys.exit(f"fill: tiles on {layer}/{FILL} closer than {FILL_SPACE[layer]} um after ten rounds")
+    kept = [box for box in boxes if (box.left, box.bottom) not in dropped]
+    fill_top.shapes(tile_index).clear()
+    for box in kept:
+        fill_top.shapes(tile_index).insert(box)
+    print(f"fill: {len(dropped)} of {len(boxes)} tiles on {layer}/{FILL} dropped for the {FILL_SPACE[layer]} um space",
+          flush=True)
+    return pya.Region(kept)
 
 
 # densities over the die, as the kit's deck counts them: drawing and filler datatypes only
