@@ -94,10 +94,17 @@ fill in a process of its own:
   Activ tiles of 4.5, 2 and 1 um fill the rest 1.1 um away from them, so that
   no GatPoly filler crosses Activ filler.
 - Every tile is a box on the 5 nm grid; the script stops otherwise.
+- Tiles of one layer keep the kit's filler space from each other, corner to
+  corner too. A pass without a fixed origin fills each free polygon on its
+  own grid, so tiles of two polygons that nearly touch can come closer than
+  that. A Euclidean space check of each layer's tiles finds such pairs, the
+  upper-right tile of each goes, and the check repeats until no pair is left.
+  This was added after run F10 (see Results); on the final fill it drops 61
+  tiles on Metal2, 93 on Metal3, 22 on Metal4 and 5 on Metal5, and none on
+  the other layers.
 
 The kit's rules set the limits: metal filler 1 to 5 um wide, 0.42 um apart
-(which the passes do not yet keep everywhere, see Results) and 0.42 um from
-the layer's shapes; TopMetal1 filler 5 to 10 um wide and
+and 0.42 um from the layer's shapes; TopMetal1 filler 5 to 10 um wide and
 3 um from TopMetal1; Activ filler 1 to 5 um wide, 0.42 um apart; GatPoly
 filler 1.1 um from Activ, GatPoly and contacts. Pin shapes are drawn metal
 and keep the same space, so the abstract holds.
