@@ -23,7 +23,7 @@ layers. TopMetal2 carries nothing of the macro's, so the chip's fill covers
 TopMetal2 over the outline, and the kit's TopMetal2 density rule is judged on
 the chip.
 
-The kit's density deck, in the release verdict of run F10 on the filled
+The kit's density deck, in the release verdict of run F11 on the filled
 database, gave these global densities over the die (drawing and filler
 datatypes), and no 800 um window outside the kit's limits on the layers that
 have window rules (Activ and Metal1 to Metal5):
@@ -44,13 +44,13 @@ have window rules (Activ and Metal1 to Metal5):
      - 39.18%
      - 35% to 60%
    * - Metal2
-     - 35.26%
+     - 35.25%
      - 35% to 60%
    * - Metal3
-     - 37.62%
+     - 37.61%
      - 35% to 60%
    * - Metal4
-     - 44.98%
+     - 44.97%
      - 35% to 60%
    * - Metal5
      - 46.72%
@@ -62,14 +62,11 @@ have window rules (Activ and Metal1 to Metal5):
      - 0%, the chip's
      - 25% to 70%
 
-Metal2 is 0.26 points above its minimum, so a later change that adds
+Metal2 is 0.25 points above its minimum, so a later change that adds
 Metal2 wiring or keeps more nets clear of fill must be measured again.
 
-The fill of release 1.3 breaks one rule of the kit's extra set: 202 pairs of
-metal fill tiles on Metal2 to Metal5 lie closer than the filler space of
-0.42 um (M2Fil.b to M5Fil.b, run F10). The main rules, which a release run
-checks, pass. The chip's DRC with the extra rules will show these markers
-until the fill is corrected (runs/fill.rst).
+The fill keeps the kit's filler rules, the extra rules' filler space
+included, and gave no marker of the main or the extra rules in run F11.
 
 Pins are grouped by edge so that each interface faces its partner:
 
@@ -171,10 +168,10 @@ checkout path in net names is left out. Their GDS and SPEF files differ from
 F8's in size and were not compared further. The hand-off check passed on both
 (runs/f9_own_scripts.txt).
 The hand-off of release 1.3 is written from the filled database by
-``make fill-handoff`` (run F10 on commit afed9d4). Its GDS carries the fill,
+``make fill-handoff`` (run F11 on commit 0fd549d). Its GDS carries the fill,
 and its views and parasitics come from the filled database, whose extraction
 is that of the unfilled one because the extractor does not read fill. The
-hand-off check passed on it (runs/f10_own_scripts.txt).
+hand-off check passed on it (runs/f11_own_scripts.txt).
 
 The macro is handed over as one set of files, collected by ``make handoff``
 from the final database into ``build/handoff``. Every file is copied or

@@ -222,6 +222,16 @@ counts cells and SRAMs over the core.
      - 0 markers; filled: TopMetal2 density only
      - 898,761 (filled 898,979)
      - fill.rst
+   * - F11
+     - 0fd549d, make signoff from an empty build folder in a clean checkout
+     - GDS, ECO 1, fill, both sign-offs, both release verdicts and both hand-offs
+     - +0.086 (filled +0.087; +0.056 with the fill grounded)
+     - 0.00
+     - +0.032 (filled +0.032; +0.027 with the fill grounded)
+     - 0
+     - 0 markers; filled: TopMetal2 density only
+     - 898,761 (filled 898,979)
+     - fill.rst
 
 From F1 on, the slack is from sign-off on extracted parasitics with
 propagated clocks, and the hold figure is the worst of every mode and corner.
@@ -229,7 +239,7 @@ Cell counts per LAGS value are in lags_choice.rst.
 
 signoff.csv holds the main figures that ``signoff run
 signoff/mendoza_ace.toml --record`` wrote, renewed on run F6 and written
-again by runs F7 to F10, with the rows of ECO 1 from F8 on and those of the
+again by runs F7 to F11, with the rows of ECO 1 from F8 on and those of the
 filled database from F10. final_loops.rpt
 (``make loop-report``, scripts/loop_report.tcl), final_clocks.rpt (``make
 clock-report``), pin_order.txt (scripts/pin_order.tcl) and floorplan.png
@@ -238,4 +248,5 @@ the scripts named. Run F7 gave the same files byte for byte, and run F9 the
 same loop report, clock table, pin order and floorplan picture. layout.png
 and layout_corner.png (``make layout-picture``) are drawn from the filled
 GDS of run F10: the whole block's metal, and the north-east corner with its
-Activ, GatPoly and Metal1 fill.
+Activ, GatPoly and Metal1 fill. Drawn again from F11's filled GDS, both
+files are equal byte for byte.

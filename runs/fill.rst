@@ -122,7 +122,10 @@ The sign-off's extraction leaves the fill out. Net ``net13666`` runs
 0.42 um away. Its capacitance in the sign-off's slow parasitics is
 0.113478 pF both on the filled database and on the unfilled ECO database
 (``signoff run ... --only parasitics`` on each), and the two parasitics files
-of each corner are equal line for line apart from their date. The flow's own
+of each corner are equal line for line apart from their date. Tried again
+with the fill of commit b896e92, before run F11, the sign-off's parasitics of
+the filled database again equalled those of the unfilled one at the slow and
+fast corners, date apart. The flow's own
 extraction, with the same rules, gave a file equal apart from its date after
 52 fill sheets were laid over and under one 161 um net of the routed
 database. Fill shapes in the database are not read by the extractor at all.
@@ -194,8 +197,8 @@ agree with the sign-off's (+0.087 ns setup, +0.032 ns hold in run F9). The
 first round's bound is the failing input on which the check was seen to
 fail.
 
-Results
--------
+Run F10, the first fill
+-----------------------
 
 Run F10 is ``make signoff SIGNOFF_FLAGS="-j 4 --record" RUN=F10`` on commit
 afed9d4 in the checkout laid out at the start of the session, with the
@@ -318,8 +321,8 @@ earlier passes, but a pass without a fixed origin fills each free polygon on
 its own grid, and free polygons that nearly touch get tiles closer than the
 rule. The main deck has no filler-to-filler rule, so the release verdict
 passed it. The fix is a spacing check of each layer's tiles before they are
-written, removing one tile of every pair under 0.42 um; it was not made in
-this session, and the item stands in ``signoff/pending``. The same run gave
+written, removing one tile of every pair under 0.42 um. It came after F10
+(commit b896e92, see Method), and F11 found no such marker. The same run gave
 the rest as the release verdict: LVS and routing clean, the extra rules
 passed on every other layer and rule, and DRC's decks ran 56 minutes (extra
 rules in six parts, the longest from 01:35 to 02:31) with other sign-offs
@@ -337,9 +340,8 @@ Cells, wires and vias of the filled database are therefore those of ECO 1's
 database as rebuilt in this session, and the GDS is streamed from that DEF.
 That rebuild's DEF was not compared with F9's files, which were not kept.
 
-The files of release 1.3, for comparison with the next release (in a
-checkout at ``/work/main``, since 241 net names in the DEF carry the checkout
-path):
+The files of F10's fill, which release 1.3 replaces (in a checkout at
+``/work/main``, since 241 net names in the DEF carry the checkout path):
 
 .. code-block:: text
 
@@ -347,12 +349,169 @@ path):
    889c589228f9f7046a37b515decf3b3c1cea7aef18a4440ee28c1fa4f38a4d0b  mendoza_ace.v
    d2119b53c82cd85e9d094707cfdda3cf7591ff382dd67d601e20df99aa286b59  mendoza_ace.gds
 
-Open and not checked
+Run F11, release 1.3
 --------------------
 
-- The kit's extra rules M2Fil.b to M5Fil.b: 202 pairs of fill tiles closer
-  than 0.42 um (pending ``mendoza_ace_eco1:drc:rule/M*Fil.b``). The hand-off
-  GDS of 1.3 carries them.
+Run F11 is ``make signoff SIGNOFF_FLAGS="-j 4 --record" RUN=F11`` on commit
+0fd549d, from an empty build folder in a clean checkout at
+``/var/cache/mendoza_ace/f11``. It built every stage from synthesis to the
+fill, the views and both hand-offs, and ran both sign-offs and the own
+scripts. The release verdicts (``--release``) of both configurations ran in
+runs of their own beside it, in the same checkout.
+
+The locked limits were not reachable from that checkout when make started,
+so the ``--record`` sign-off of the release configuration gave the lock check
+as not applicable. They were made reachable before the other three
+sign-offs started, which passed the lock check, and a ``--only lock`` run of
+the release configuration in the same checkout passed it too.
+
+The fill stage repeated the first round's bound (-0.382 ns at window 2's word
+gate, 22 paths and 309 nets under 0.1 ns), so the same nets keep 2 um from
+the second round's fill. Its own lines:
+
+.. code-block:: text
+
+   fill: 309 critical nets kept 2.0 um from the fill
+   fill: 61 of 117500 tiles on 10/22 dropped for the 0.42 um space
+   fill: 93 of 98476 tiles on 30/22 dropped for the 0.42 um space
+   fill: 22 of 137488 tiles on 50/22 dropped for the 0.42 um space
+   fill: 5 of 132669 tiles on 67/22 dropped for the 0.42 um space
+   fill: 29241 fill shapes on Metal1
+   fill: 117439 fill shapes on Metal2
+   fill: 98383 fill shapes on Metal3
+   fill: 137466 fill shapes on Metal4
+   fill: 132664 fill shapes on Metal5
+   fill: 8664 fill shapes on TopMetal1
+   fill: 523857 metal fill shapes in the database
+
+Densities over the die from the kit's deck in F11's release verdict of the
+filled database, against the probe on the unfilled database of F9 and F10's
+first fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit
+     - Before (F9 probe)
+     - F10
+     - F11
+   * - Activ
+     - 35% to 55%
+     - 33.92%
+     - 35.97%
+     - 35.97%
+   * - GatPoly
+     - at least 15%
+     - 22.97%
+     - 23.02%
+     - 23.02%
+   * - Metal1
+     - 35% to 60%
+     - 27.01%
+     - 39.18%
+     - 39.18%
+   * - Metal2
+     - 35% to 60%
+     - 12.63%
+     - 35.26%
+     - 35.25%
+   * - Metal3
+     - 35% to 60%
+     - 16.32%
+     - 37.62%
+     - 37.61%
+   * - Metal4
+     - 35% to 60%
+     - 10.30%
+     - 44.98%
+     - 44.97%
+   * - Metal5
+     - 35% to 60%
+     - 6.33%
+     - 46.72%
+     - 46.72%
+   * - TopMetal1
+     - 25% to 70%
+     - 11.39%
+     - 30.20%
+     - 30.20%
+   * - TopMetal2
+     - 25% to 70%
+     - 0%
+     - 0%
+     - 0%, the chip's (pending)
+
+No window rule gave a marker. The sign-off's lines on the filled database:
+
+.. code-block:: text
+
+   sign-off with --record:
+   PASS  frozen       6 of 6 items passed, 776 s
+   PASS  routing      6 of 6 items passed, 1127 s
+   PASS  lvs          10 of 10 items passed, 3068 s
+   OPEN  drc          3 of 4 items passed, 3707 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (929.28, 619.50) in mendoza_ace [open: ...]
+   OPEN  mutants      1 of 2 items passed, 4068 s
+   SIGNOFF OPEN mendoza_ace_eco1 (not signed off): 28 passed; open: mutants, drc; not applicable: rebuilt, levels, faults, record
+
+   release verdict (--release):
+   PASS  routing      6 of 6 items passed, 1085 s
+   PASS  lvs          10 of 10 items passed, 1553 s
+   FAIL  drc          3 of 4 items passed, 2352 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (929.28, 619.50) in mendoza_ace [open: ...]
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF FAIL mendoza_ace_eco1 (not signed off): 29 passed; failed: mutants, drc; not applicable: rebuilt, levels, faults
+
+The ``--record`` run ran the kit's extra rules too, and no rule of the main,
+extra or density decks gave a marker other than the pending TopMetal2
+density: the filler-space markers of F10 are gone. Both runs found LVS clean
+and the routing check's trace with no short of fill to any net. ``[frozen]``
+gave 21 added, 0 removed, 0 resized, 0 moved and 389 nets rerouted. Setup
+and hold in the sign-off were +0.087 ns and +0.032 ns, as in F10, and
+``make fill-timing`` gave the same bound as the table above.
+
+DRC and LVS time on the filled GDS, from the sign-offs' files, with three
+other sign-offs on the machine: in the release verdict the back-end deck
+ran from 07:45 to 07:54 and the density deck from 07:54 to 08:06, and the
+front-end deck ended at 08:00, about 21 minutes in all; LVS's extraction
+ran from 07:43 to 07:53. In the ``--record`` run the decks with the extra
+rules (in six parts) ran from 07:46 to 08:29, 43 minutes. Neither check came
+near its time-out, so ``patience`` stays at 4.
+
+``make fill-compare`` in F11:
+
+.. code-block:: text
+
+   PASS fill compare: DEF without its 523857 fill shapes equals build/eco1/tree/build/final/mendoza_ace.def
+   PASS fill compare: netlist mendoza_ace.v equals build/eco1/tree/build/final/mendoza_ace.v
+   PASS fill compare: netlist mendoza_ace_power.v equals build/eco1/tree/build/final/mendoza_ace_power.v
+
+The filled DEF and the filled netlist of F11 equal those built from the same
+files in the checkout at ``/work/main`` byte for byte once the checkout path
+in net names is replaced (1,142 names carry it). The GDS files differ in size
+by exactly those names' extra length and were not compared further.
+
+The files of release 1.3, for comparison with the next release (in a
+checkout at ``/var/cache/mendoza_ace/f11``, since net names carry the
+checkout path):
+
+.. code-block:: text
+
+   0129663d608e012360b1b6c21ca4dfcd8f4d7eadeb6b0c459ef8e2278808476f  mendoza_ace.def
+   204a57114f5daad27938d2e7efeb61f77f2b0417d6c7315a616f4604c985d49c  mendoza_ace.v
+   912125d9ad8b52f22cf0e02c82f6b5ca5da8ac216538326cf0f876949a407b03  mendoza_ace.gds
+
+Built from the same files in a checkout at ``/work/main``, the DEF and
+netlist have these SHA-256:
+
+.. code-block:: text
+
+   a4987cd9147298837c5a8dd4abe01e3fcd33c8337a1f9c7bc03b17172e922e62  mendoza_ace.def
+   889c589228f9f7046a37b515decf3b3c1cea7aef18a4440ee28c1fa4f38a4d0b  mendoza_ace.v
+
+Open and not checked
+--------------------
 
 - Timing with the fill by the sign-off: its extraction leaves the fill out
   (pending ``fill_timing``). The bound with grounded fill stands in, and the
@@ -360,7 +519,7 @@ Open and not checked
 - Floating fill as it is. No extraction here models it; the bound treats it
   as grounded.
 - The kit's TopMetal2 density, which is the chip's.
-- Metal2 is 0.26 points above its minimum. A change that adds Metal2 wiring,
+- Metal2 is 0.25 points above its minimum. A change that adds Metal2 wiring,
   or keeps more nets clear of fill, must be measured again.
 - The kit's own filler (filler.py) was not run: it fills only inside a seal
   ring, and its metal fill keeps no space chosen from timing.

@@ -16,8 +16,9 @@ its fill.
 
 ## Targets and results
 
-Figures are from run F10, `make signoff` with `--record` on commit afed9d4
-(runs/fill.rst), and its release verdicts. The design figures are of the
+Figures are from run F11, `make signoff` with `--record` from an empty build
+folder in a clean checkout of commit 0fd549d (runs/fill.rst), and its release
+verdicts. The design figures are of the
 release database; the rows marked ECO 1 and fill are of the filled ECO
 database, which is release 1.3, and which leaves the others as they are.
 Slack is from sign-off on extracted parasitics with propagated clocks and 5%
@@ -40,12 +41,12 @@ the project's bound with the fill tied to ground.
 | Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | open |
 | Coverage | 90% of lines and branches | 100% of lines (766), 97.6% of branches (325 of 333) | met |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | met |
-| DRC | no marker | release database: 0 markers, the kit's extra rules included; filled database: 202 markers of the extra rules on fill-to-fill space (M2Fil.b to M5Fil.b) and TopMetal2 density, no marker of the main rules | open on the filled database |
+| DRC | no marker | release database: 0 markers, the kit's extra rules included; filled database: 0 markers of the main and extra rules, and the TopMetal2 density rule (the chip's layer) failed | met, but for TopMetal2 density, pending |
 | LVS | clean | clean | met |
 | Antennas | no marker | 0 in sign-off, 0 in the project's strict check | met |
-| ECO 1: frozen design | no start cell moved or removed; ports, pins, pin order, outline, clock tree and placement kept | 0 moved, 0 removed, 0 resized, 21 added (goal at most 42), 388 nets rerouted | met |
+| ECO 1: frozen design | no start cell moved or removed; ports, pins, pin order, outline, clock tree and placement kept | 0 moved, 0 removed, 0 resized, 21 added (goal at most 42), 389 nets rerouted (sign-off of the filled database) | met |
 | ECO 1: timing | as above | setup +0.087 ns, hold +0.032 ns (sign-off of the filled database); paths through the new cells +3.75 ns setup (data_index[1] to ahb_hrdata[0]) and +0.19 ns hold (ahb_hsel to error_first), both from `make eco1-paths` on F9's ECO database | met |
-| Fill: density | the kit's density rules on every layer that the macro owns | Activ 35.97%, GatPoly 23.02%, Metal1 39.18%, Metal2 35.26%, Metal3 37.62%, Metal4 44.98%, Metal5 46.72%, TopMetal1 30.20%, and every 800 um window within limits (sign-off DRC with density on) | met; TopMetal2 0%, the chip's layer, pending |
+| Fill: density | the kit's density rules on every layer that the macro owns | Activ 35.97%, GatPoly 23.02%, Metal1 39.18%, Metal2 35.25%, Metal3 37.61%, Metal4 44.97%, Metal5 46.72%, TopMetal1 30.20%, and every 800 um window within limits (sign-off DRC with density on) | met; TopMetal2 0%, the chip's layer, pending |
 | Fill: timing | as above, with the fill's capacitance | setup +0.056 ns and hold +0.027 ns worst over both modes at both corners with every fill shape tied to ground (`make fill-timing`) | met, by the project's bound |
 
 The specification's figure of about 32,000 cells was an estimate made before
@@ -72,51 +73,54 @@ runs/eco1.rst) with fill on every layer that the macro owns: metal fill on
 Metal1 to Metal5 and TopMetal1 in the database, and Activ and GatPoly fill in
 the GDS (runs/fill.rst). No cell, wire or via changed: the filled DEF without
 its fill and both netlists equal ECO 1's (`make fill-compare`). The
-configuration `signoff/mendoza_ace_eco1.toml` now signs off the filled
-database with the kit's density rules on; the configuration of 1.1's
-database is unchanged. The tree is commit afed9d4, and run F10 ran
-`make signoff` with `--record` on it, with the release verdicts of both
-configurations in runs of their own beside it. The build folder was empty at
-the start of the session, and the stages up to ECO 1's finish stage and the
-fill were built from it earlier that day from files that afed9d4 leaves
-unchanged, so F10 is not one `make signoff` from an empty folder.
+configuration `signoff/mendoza_ace_eco1.toml` signs off the filled database
+with the kit's density rules on; the configuration of 1.1's database is
+unchanged. The tree is commit 0fd549d. Run F11 was one
+`make signoff SIGNOFF_FLAGS="-j 4 --record" RUN=F11` from an empty build
+folder in a clean checkout of it, with the release verdicts of both
+configurations in runs of their own beside it in the same checkout.
 
-| Configuration | Sign-off with `--record` (F10) | Release verdict (`--release`, F10) |
+| Configuration | Sign-off with `--record` (F11) | Release verdict (`--release`, F11) |
 |---|---|---|
-| `mendoza_ace` (release database of 1.1) | SIGNOFF OPEN, 28 passed, only the mutant draw open | SIGNOFF FAIL, 29 passed, the mutant draw failed |
-| `mendoza_ace_eco1` (filled database, release 1.3) | SIGNOFF FAIL, 28 passed; DRC failed on 202 filler-space markers of the kit's extra rules (M2Fil.b to M5Fil.b) beside the TopMetal2 density, and the mutant draw is open | SIGNOFF FAIL, 29 passed, the mutant draw and the TopMetal2 density failed |
+| `mendoza_ace` (release database of 1.1) | SIGNOFF OPEN, 27 passed, only the mutant draw open; the lock check was not applicable (see below) | SIGNOFF FAIL, 29 passed, the mutant draw failed |
+| `mendoza_ace_eco1` (filled database, release 1.3) | SIGNOFF OPEN, 28 passed, the mutant draw and the TopMetal2 density open; no marker of the kit's main, extra or density rules otherwise | SIGNOFF FAIL, 29 passed, the mutant draw and the TopMetal2 density failed |
 
-What is signed off: nothing, because only SIGNOFF PASS signs off. The
-release database of 1.1 passed every check but the mutant draw, which is open
-at 25 of 30 caught where 26 are needed. The filled database of 1.3 missed
-three things. The kit's extra rules found 202 pairs of fill tiles closer than
-the filler space of 0.42 um on Metal2 to Metal5, which the fill script does
-not yet prevent where two free areas nearly touch; the fix is known and not
-made (runs/fill.rst). The kit's global TopMetal2 density is 0%: TopMetal2
-belongs to the chip, so the macro draws nothing on it and the chip's fill
-covers it. And the mutant draw is open as above. All three stand on the
-pending list. Every density rule of the layers that the macro owns passed,
-globally and in 800 um windows, with no marker of the main rules on the fill,
-LVS clean and the routing check's trace finding no short of fill to any
-net. The mutant draw has been missed after every round of better tests, so it
-stays on the pending list with its best figure; the five survivors change no
-port in any cycle, and `signoff/pending` gives the reason for each. The RTL and the draw stay as
-they are.
+What is signed off: nothing, because only SIGNOFF PASS signs off. Two items
+stand open, both on the pending list. The mutant draw is at 25 of 30 caught
+where 26 are needed, in both configurations. It has been missed after every
+round of better tests, so it stays with its best figure; the five survivors
+change no port in any cycle, and `signoff/pending` gives the reason for each.
+The RTL and the draw stay as they are. The kit's global TopMetal2 density is
+0% on the filled database: TopMetal2 belongs to the chip, so the macro draws
+nothing on it and the chip's fill covers it. Every other check passed on both
+databases. On the filled one that includes every density rule of the layers
+that the macro owns, globally and in 800 um windows, no marker of the kit's
+main or extra rules, LVS clean, and the routing check's trace finding no
+short of fill to any net.
+
+The locked limits were not reachable from F11's checkout when make started,
+so the `--record` sign-off of the release database gave its lock check as
+not applicable. They were reachable for the other three sign-offs, which
+passed it, and a `--only lock` run of the release configuration in the same
+checkout passed too (runs/fill.rst).
 
 The sign-off's extraction leaves the fill out, which stands in
-`signoff/pending` as a `tool:` row. `make fill-timing` stands in for it: with
-every fill shape tied to ground in a scratch copy, the worst setup is
-+0.056 ns and the worst hold +0.027 ns over both modes at both corners. The
-nets of the paths that missed that bound with the first round of fill keep
-2 um from the fill. The release runs leave out the kit's extra DRC rules at
-this size, which the `--record` runs ran; on the filled database they found
-the filler-space markers above.
+`signoff/pending` as a `tool:` row, tried again with F11's fill. `make
+fill-timing` stands in for it: with every fill shape tied to ground in a
+scratch copy, the worst setup is +0.056 ns and the worst hold +0.027 ns over
+both modes at both corners. The nets of the paths that missed that bound with
+the first round of fill keep 2 um from the fill.
+
+Run F10, on commit afed9d4, was the first sign-off of the filled database.
+The kit's extra rules found 202 pairs of fill tiles closer than the filler
+space of 0.42 um on Metal2 to Metal5, where two free areas nearly touch. The
+fill script now drops one tile of each such pair, and F11 found none.
 
 The hand-off of release 1.3 is written from the filled database by
-`make fill-handoff`, and its manifest names run F10 and commit afed9d4 with
+`make fill-handoff`, and its manifest names run F11 and commit 0fd549d with
 the tree clean. It has an early and a late timing view per corner with the
-block's OCV, written from the filled database. Every own script of F10
-passed on both databases (runs/f10_own_scripts.txt): the scan shift, the
+block's OCV, written from the filled database. Every own script of F11
+passed on both databases (runs/f11_own_scripts.txt): the scan shift, the
 four-state simulation, the floorplan and scan check, the strict antenna check
 (0 markers on each GDS), cell count (60,332 and 60,353), loop report (worst
 +0.401 ns and +0.403 ns), on each hand-off the hand-off check (58 checks) and
@@ -206,6 +210,6 @@ with a count of passed and failed steps.
 | `make fill-views`, `make fill-handoff` | views and hand-off of the filled database, the hand-off of release 1.3, in `build/fill/tree/build` |
 | `make fill-compare` | the filled DEF without its fill and both netlists against ECO 1's; `make fill-compare-selftest` runs it on a copy with one cell moved |
 | `make fill-timing` | worst setup and hold of both modes at both corners with every fill shape tied to ground, beside the slack as extracted; fails on a negative slack |
-| `make layout-picture` | runs/layout.png and the corner picture with its fill, from the filled GDS |
+| `make layout-picture` | the layout picture and the corner picture with its fill, from the filled GDS, in `build/fill/tree/build/final` (runs/ keeps copies) |
 
 The build folder `build/` is made by the first target that needs it.
