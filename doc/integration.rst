@@ -106,8 +106,11 @@ Resets
 
 ``rst_n`` may be asserted and released at any time. ``ahb_hresetn`` must be
 released on an ``hclk`` edge, as AHB-Lite requires. Either reset can be
-asserted alone. The compute domain then restarts with the last committed
-settings, and the register block keeps them and the last result set.
+asserted alone. ``rst_n`` alone restarts the compute domain with the last
+committed settings, and the register block keeps them and its last result set.
+``ahb_hresetn`` alone returns every register to its reset value, while the
+compute domain runs on with the settings that it holds and the last committed
+settings are kept for its next restart.
 
 The settings sender and the result sender return to their defaults only when
 both resets overlap. Each sender samples the pair on its own clock through two
@@ -120,8 +123,8 @@ whole bus or none of it. The chip must keep the following sequence:
    * - Event
      - Requirement
    * - power-on
-     - both resets asserted together for at least 4 ``hclk`` cycles (200 ns
-       at 20 MHz) with ``clk`` and ``hclk`` running
+     - both resets asserted together for at least 4 ``hclk`` cycles (80 ns
+       at 50 MHz) with ``clk`` and ``hclk`` running
    * - return to the defaults
      - both resets asserted together for at least 2 ``hclk`` cycles, clocks
        running

@@ -104,8 +104,9 @@ A sample is accepted in every cycle in which ``fe_sample_valid`` is high and
 the compute domain is ready (out of reset and holding settings). There is no
 back-pressure, and a sample presented while the compute domain is not ready is
 dropped. The ready state is visible as ``STATUS.COMPUTE_RESET``. A restart
-drops the sample presented in its own cycle, so the first sample of the new
-stream is the one presented in the cycle after it.
+drops the sample presented in the ``clk`` cycle that begins at the edge on
+which the compute domain acknowledges the settings, so the first sample of the
+new stream is the one presented in the cycle after it.
 
 Register map
 ------------
@@ -265,6 +266,9 @@ Where requests meet
      - Outcome
    * - Read of a register in the cycle after a write to it
      - returns the written value
+   * - ``STATUS`` read whose address phase is in the data phase of a
+       ``COMMIT`` write
+     - shows ``UNCOMMITTED`` clear and ``COMMIT_PENDING`` set
    * - ``COMMIT`` written while no transfer is in flight
      - the values of ``CONTROL`` and ``DELAY`` at that write are sent; the
        compute domain restarts with them when they arrive
@@ -278,7 +282,12 @@ Where requests meet
      - the held commit keeps the values of its own write
    * - ``COMMIT`` written during the segment-end sequence or the estimator
      - the compute domain applies it only once both are idle, so the set of the
-       segment that has ended is still sent with the old settings
+       segment that has ended is still sent with the old settings. A segment
+       has ended for this rule once its last product has updated the averages.
+       An acknowledge due 9 or more ``clk`` cycles after the cycle in which
+       the segment's last sample is presented on ``fe_sample`` therefore
+       waits, and an earlier one restarts the compute domain at once and
+       drops the segment with its set
    * - ``COMMIT`` written while the compute domain is in reset
      - held by the handshake until the compute domain leaves reset, which then
        starts with these settings
@@ -315,6 +324,7 @@ Where requests meet
    * - ``ahb_hresetn`` falls before the ``hclk`` edge after a ``COMMIT`` data
        phase
      - the commit is dropped
-   * - ``rst_n`` falls in the ``clk`` cycle after ``fe_estimate_valid``
+   * - ``rst_n`` falls from the ``clk`` edge that raises
+       ``fe_estimate_valid`` up to the second ``clk`` edge after it
      - that set is not sent to the register block, because its transfer has
-       not started; a reset one cycle or more later lets it arrive
+       not started; a later fall lets it arrive

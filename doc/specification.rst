@@ -299,8 +299,8 @@ From the snapshot, for each baseline b:
   this product is the baseline's phase against the reference, free of the
   phase of the baseline's decision frame, which no loop controls. The
   normalization keeps its size near that of A_b.
-- Profile: for each lag j, |I| + |Q| of the lag's states, shifted right by 8
-  (16 bits, unsigned).
+- Profile: for each lag j, (|I| + |Q|) >> 8 of the lag's states (16 bits,
+  unsigned).
 - Readout: the profile at offset -1 minus the profile at offset +1, or at
   offset 0 minus offset +1 when LAGS = 2 (17 bits, signed). With LAGS = 1 the
   readout is zero. At LAGS = 2 the readout crosses zero at half a sample of
@@ -437,7 +437,8 @@ transfer lost, duplicated or taken from a changing bus. The rules are:
   clears asynchronously, so it confirms a load one cycle later and drops it if
   that reset arrived meanwhile. A commit is dropped when ``ahb_hresetn`` falls
   before the ``hclk`` edge after the ``COMMIT`` data phase, and a result set
-  when ``rst_n`` falls in the ``clk`` cycle after ``fe_estimate_valid``.
+  when ``rst_n`` falls shortly after ``fe_estimate_valid`` rises, in the
+  window given in the interface description under Where requests meet.
   A torn bus is never offered.
 - A result set that is ready while the previous one is still in flight is not
   sent. The sequence number shows the gap. This happens only while the
