@@ -11,7 +11,6 @@ all: place
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
-include eco/eco1.mk
 include flow/fill.mk
 
 # layout pictures of the filled database: the whole block's metal, and the north-east corner with its fill
@@ -80,28 +79,20 @@ antenna-selftest:
 		echo "PASS antenna_selftest: the check found the markers of a layout built to fail it"; \
 	else echo "FAIL antenna_selftest: the check did not find the markers of a layout built to fail it"; exit 1; fi
 
-# the whole sign-off: the release's database and the filled database of ECO 1 on top of it, each by the command,
-# then the project's own scripts on each
-# Every hand-off is written before the command runs, because --record rewrites runs/signoff.csv and the
-# manifests must name the checkout as it was. The sub-makes are given the same tree state for that reason.
-# The release's sign-off runs while the ECO and its fill are built and signed off, and the own scripts run beside
-# them; the command locks runs/signoff.csv while it records.
-ECO1_CONFIG := signoff/mendoza_ace_eco1.toml
-
-signoff: $(FINISH_STAMP) $(VIEWS_STAMP) $(HANDOFF_STAMP) $(ECO1_SOURCES_STAMP) $(ECO1_SYNTH_STAMP)
+# the whole sign-off: the filled database by the command, and the project's own scripts
+# The hand-off is written before the command runs, because --record rewrites runs/signoff.csv and the manifest
+# must name the checkout as it was. The own scripts run beside the command, which locks runs/signoff.csv while it
+# records. Fill changes no cell, wire or pin, so the floorplan, clock and pin-order scripts read the finished
+# database, and the rest read the filled one.
+signoff: $(FINISH_STAMP) $(FILL_VIEWS_STAMP)
+	$(MAKE) fill-handoff RUN=$(RUN) HANDOFF_TREE=$(HANDOFF_TREE) > build/logs/fill_build.log 2>&1; \
+		status=$$?; cat build/logs/fill_build.log; exit $$status
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) > build/logs/signoff.log 2>&1 & release=$$!; \
-	$(MAKE) fill-handoff RUN=$(RUN) HANDOFF_TREE=$(HANDOFF_TREE) > build/logs/fill_build.log 2>&1 || status=1; \
-	cat build/logs/fill_build.log; \
-	eco=""; \
-	if [ $$status -eq 0 ]; then signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) > build/logs/signoff_eco1.log 2>&1 & eco=$$!; fi; \
-	$(MAKE) -k scan-shift four-state check-floorplan clock-report loop-report pin-order antenna-selftest \
-		antenna-strict cell-count handoff-check handoff-selftest floorplan-picture HANDOFF_TREE=$(HANDOFF_TREE) \
+	$(MAKE) -k four-state check-floorplan clock-report pin-order antenna-selftest floorplan-picture || status=1; \
+	$(MAKE) -k fill-compare fill-compare-selftest fill-timing fill-scan-shift fill-antenna-strict fill-cell-count \
+		fill-loop-report handoff-check handoff-selftest BUILD=$(FILL_BUILD) HANDOFF_TREE=$(HANDOFF_TREE) \
 		|| status=1; \
-	[ $$status -eq 0 ] && $(MAKE) -k fill-compare fill-compare-selftest fill-timing fill-scan-shift fill-antenna-strict \
-		fill-cell-count fill-loop-report handoff-check handoff-selftest BUILD=$(FILL_BUILD) \
-		HANDOFF_TREE=$(HANDOFF_TREE) || status=1; \
 	wait $$release || status=1; \
 	cat build/logs/signoff.log; \
-	if [ -n "$$eco" ]; then wait $$eco || status=1; cat build/logs/signoff_eco1.log; fi; \
 	exit $$status

@@ -1,5 +1,5 @@
-# metal, Activ and GatPoly fill on ECO 1's finished database
-# The fill is computed from ECO 1's GDS, one layer a process, in two rounds. The first round's fill is tied to
+# metal, Activ and GatPoly fill on the finished database
+# The fill is computed from the finished GDS, one layer a process, in two rounds. The first round's fill is tied to
 # ground in a scratch copy, and every net on a setup path that then keeps less than FILL_MARGIN ns is kept clear of
 # the second round's fill. The metal fill goes into the database as fill shapes and reaches the GDS through the
 # DEF; Activ and GatPoly fill go into the GDS alone. The filled build lies in a folder of its own, laid out as a
@@ -12,7 +12,7 @@ FILL_MARGIN = 0.1
 FILL_SHAPES_INPUTS = flow/fill.mk scripts/fill_shapes.py
 FILL_CRITICAL_INPUTS = flow/common.tcl flow/backend.tcl scripts/fill_timing.tcl sdc/func.sdc sdc/shift.sdc
 FILL_INPUTS = flow/common.tcl flow/backend.tcl flow/fill.tcl scripts/fill_merge.py sdc/func.sdc
-FILL_FIRST_KEY := $(call chain_hash,$(ECO1_FINISH_KEY) $(call content_hash,$(FILL_SHAPES_INPUTS)))
+FILL_FIRST_KEY := $(call chain_hash,$(FINISH_KEY) $(call content_hash,$(FILL_SHAPES_INPUTS)))
 FILL_CRITICAL_KEY := $(call chain_hash,$(FILL_FIRST_KEY) $(call content_hash,$(FILL_CRITICAL_INPUTS)))
 FILL_SHAPES_KEY := $(call chain_hash,$(FILL_CRITICAL_KEY) $(call content_hash,$(FILL_SHAPES_INPUTS)))
 FILL_KEY := $(call chain_hash,$(FILL_SHAPES_KEY) $(call content_hash,$(FILL_INPUTS)))
@@ -34,13 +34,13 @@ define fill_shapes
 	rm -rf $(1)
 	mkdir -p $(1) build/logs
 	printf '%s\n' $(FILL_LAYERS) | xargs -P 4 -I LAYER sh -c \
-		'klayout -b -r scripts/fill_shapes.py -rd gds=$(ECO1_BUILD)/final/mendoza_ace.gds -rd top=mendoza_ace \
+		'klayout -b -r scripts/fill_shapes.py -rd gds=build/final/mendoza_ace.gds -rd top=mendoza_ace \
 			-rd sram=$(SRAM) -rd layer=LAYER -rd out=$(1) $(2) > $(1)/LAYER.log 2>&1 \
 		|| { tail -n 5 $(1)/LAYER.log; exit 255; }'
 	cat $(addprefix $(1)/,$(addsuffix .density,$(FILL_LAYERS)))
 endef
 
-$(FILL_FIRST_STAMP): $(ECO1_FINISH_STAMP)
+$(FILL_FIRST_STAMP): $(FINISH_STAMP)
 	$(call fill_shapes,$(FILL)/first,)
 	touch $@
 
@@ -48,12 +48,12 @@ $(FILL_FIRST_STAMP): $(ECO1_FINISH_STAMP)
 $(FILL_CRITICAL_STAMP): $(FILL_FIRST_STAMP)
 	rm -rf $(FILL)/critical
 	mkdir -p $(FILL)/critical
-	FILL_DATABASE=$(ECO1_BUILD)/final/mendoza_ace.odb FILL_SHAPES=$(FILL)/first FILL_TIMING_WORK=$(FILL)/critical \
+	FILL_DATABASE=build/final/mendoza_ace.odb FILL_SHAPES=$(FILL)/first FILL_TIMING_WORK=$(FILL)/critical \
 		FILL_TIMING_STEP=extract $(OPENROAD) scripts/fill_timing.tcl > $(FILL)/critical/extract.log 2>&1 \
 		|| { tail -n 5 $(FILL)/critical/extract.log; exit 1; }
 	printf '%s\n' func.slow func.fast shift.slow shift.fast | xargs -P 4 -I RUN sh -c \
 		'MODE=$$(echo RUN | cut -d. -f1) CORNER=$$(echo RUN | cut -d. -f2) PARASITICS=grounded \
-			CRITICAL_SLACK=$(FILL_MARGIN) FILL_DATABASE=$(ECO1_BUILD)/final/mendoza_ace.odb \
+			CRITICAL_SLACK=$(FILL_MARGIN) FILL_DATABASE=build/final/mendoza_ace.odb \
 			FILL_TIMING_WORK=$(FILL)/critical FILL_TIMING_STEP=slack $(OPENROAD) scripts/fill_timing.tcl \
 			> $(FILL)/critical/RUN.log 2>&1 || { tail -n 5 $(FILL)/critical/RUN.log; exit 255; }'
 	grep -h '^fill timing' $(FILL)/critical/*.log
@@ -62,7 +62,7 @@ $(FILL_CRITICAL_STAMP): $(FILL_FIRST_STAMP)
 	touch $@
 
 $(FILL_SHAPES_STAMP): $(FILL_CRITICAL_STAMP)
-	$(call fill_shapes,$(FILL)/shapes,-rd def=$(ECO1_BUILD)/final/mendoza_ace.def -rd nets=$(FILL)/critical/nets.txt)
+	$(call fill_shapes,$(FILL)/shapes,-rd def=build/final/mendoza_ace.def -rd nets=$(FILL)/critical/nets.txt)
 	touch $@
 
 # filled database, DEF, netlist, parasitics and GDS
@@ -72,7 +72,7 @@ $(FILL_STAMP): $(FILL_SHAPES_STAMP)
 	ln -sfn $(CURDIR)/flow $(FILL_TREE)/flow
 	ln -sfn $(CURDIR)/sdc $(FILL_TREE)/sdc
 	ln -sfn $(CURDIR)/build/kit $(FILL_BUILD)/kit
-	FILL_SOURCE=$(ECO1_BUILD)/final FILL_SHAPES=$(FILL)/shapes FILL_FINAL=$(FILL_BUILD)/final \
+	FILL_SOURCE=build/final FILL_SHAPES=$(FILL)/shapes FILL_FINAL=$(FILL_BUILD)/final \
 		$(OPENROAD) flow/fill.tcl > build/logs/fill.log 2>&1; \
 		status=$$?; grep '^fill' build/logs/fill.log; exit $$status
 	touch $@
@@ -85,9 +85,9 @@ $(FILL_VIEWS_STAMP): $(FILL_STAMP)
 fill-handoff: $(FILL_VIEWS_STAMP)
 	$(MAKE) handoff BUILD=$(FILL_BUILD) RUN=$(RUN) HANDOFF_TREE=$(HANDOFF_TREE)
 
-# the filled database against ECO 1's: the DEF without its fill and the netlists must be equal
+# the filled database against the finished one: the DEF without its fill and the netlists must be equal
 fill-compare: $(FILL_STAMP)
-	bash scripts/fill_compare.sh $(FILL_BUILD)/final $(ECO1_BUILD)/final
+	bash scripts/fill_compare.sh $(FILL_BUILD)/final build/final
 
 # the comparison on a copy with one cell moved by a site
 fill-compare-selftest: $(FILL_STAMP)
@@ -95,9 +95,9 @@ fill-compare-selftest: $(FILL_STAMP)
 	mkdir -p $(FILL)/compare_bad
 	cp $(FILL_BUILD)/final/mendoza_ace.v $(FILL)/compare_bad/
 	cp $(FILL_BUILD)/final/mendoza_ace_power.v $(FILL)/compare_bad/
-	perl -pe 'if (!$$moved && /^\s*- eco1_\S+ .*PLACED \( (\d+)/) { $$x = $$1 + 480; s/PLACED \( \d+/PLACED ( $$x/; $$moved = 1 }' \
+	perl -pe 'if (!$$moved && /^\s*- \S+ sg13g2_sdfrbp\S* .*PLACED \( (\d+)/) { $$x = $$1 + 480; s/PLACED \( \d+/PLACED ( $$x/; $$moved = 1 }' \
 		$(FILL_BUILD)/final/mendoza_ace.def > $(FILL)/compare_bad/mendoza_ace.def
-	bash scripts/fill_compare.sh $(FILL)/compare_bad $(ECO1_BUILD)/final > $(FILL)/compare_bad/result.txt || true
+	bash scripts/fill_compare.sh $(FILL)/compare_bad build/final > $(FILL)/compare_bad/result.txt || true
 	cat $(FILL)/compare_bad/result.txt
 	if grep -q '^FAIL fill compare: DEF' $(FILL)/compare_bad/result.txt; then \
 		echo "PASS fill_compare_selftest: the comparison found the moved cell"; \

@@ -2,10 +2,11 @@ include = ["signoff/mendoza_ace.limits.toml", "signoff/mendoza_ace.common.toml"]
 design = "design.json"
 patience = 4
 
-[vars]
-odb = "build/final/mendoza_ace.odb"
-
 [files]
 synth = "build/synth/mendoza_ace.v"
-odb = "$odb"
-gds = "build/final/mendoza_ace.gds"
+odb = "build/fill/tree/build/final/mendoza_ace.odb"
+gds = "build/fill/tree/build/final/mendoza_ace.gds"
+
+# the filled database is the release; its metal, Activ and GatPoly fill are held to the kit's density rules
+[decks]
+density = true

@@ -34,7 +34,7 @@ signoff_step() {
 
 mkdir -p build/logs
 
-for tool in signoff openroad yosys sby verilator iverilog klayout patch; do
+for tool in signoff openroad yosys sby verilator iverilog klayout; do
     step "tool $tool" command -v $tool
 done
 
@@ -44,9 +44,6 @@ step low-snr make -s low-snr
 step lags-check make -s lags-check
 step proof make -s prove
 step function signoff_step function run $config --only lock,design,bench,coverage,mutants -j $jobs --out build/signoff/function
-step eco1-sources make -s eco1-sources
-step eco1-function signoff_step eco1_function run signoff/mendoza_ace_eco1.toml --only lock,design,bench -j $jobs \
-    --out build/signoff/eco1_function
 step four-state make -s four-state
 step antenna-selftest make -s antenna-selftest
 step flow make -s ci-flow
