@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=ahb",
       "+test=reset_edges",
-      "+test=low_snr"
+      "+test=low_snr",
+      "+test=release_edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -206,6 +206,41 @@ Findings
        whole commit or the whole defaults, and result sets arrive whole.
        Passes. A zero-delay simulation cannot produce the runt itself, so the
        fix rests on the structure.
+   * - S7
+     - Both resets asserted together, ``ahb_hresetn`` released on edge E0 and
+       ``rst_n`` later, ``CONTROL`` written with its address phase on E1 and
+       ``COMMIT`` on E2. Both writes completed OKAY and ``UNCOMMITTED``
+       cleared, but the settings sender was still in reset when the commit
+       reached it, and its synchronized copy of ``ahb_hresetn`` read 0 until
+       E4. The commit was dropped, and the compute domain kept the defaults.
+     - serious
+     - The first stage of the settings sender is reset with the register
+       block and its copy of the commit has no reset, so the commit is taken
+       while the rest of the sender is still in reset. The synchronized copy
+       of ``ahb_hresetn`` has no reset and reads 1 two edges after the
+       release (specification, Domain crossings).
+     - Bench run ``test=release_edges``: a commit on E2 after power-on, one
+       on E1 of the reset values, one on E3 as a control, and ``DELAY`` and
+       ``COMMIT`` on E1 and E2 after both resets in mid-traffic, each with
+       ``COMMIT_PENDING`` read until the settings are taken and the settings
+       in force probed. Fails on the previous RTL (the three early commits
+       dropped) and passes.
+   * - S8
+     - ``ahb_hresetn`` alone fell while a result set was in flight. After the
+       release the receiver took that set about five ``hclk`` cycles later,
+       and the handshake stayed busy until about eight cycles after the
+       release. The next set, ready seven cycles after the release, found the
+       sender busy and was not sent.
+     - serious
+     - The result sender copies each set into a register of its own, whatever
+       the state of the handshake, and the set waits there until the held bus
+       is free (specification, Domain crossings). Only a set that is ready
+       while the sender still sees the register block in reset is lost.
+     - Bench run ``test=release_edges``: the next set ready 5.5, 6, 7.05,
+       7.5, 8, 9 and 12 ``hclk`` cycles after the release must reach
+       ``SEQUENCE`` before the set after it, with its shadow words bit-exact.
+       Fails on the previous RTL from 5.5 to 7.5 cycles and passes at every
+       offset.
 
 Notes
 -----
@@ -224,7 +259,7 @@ Notes
    not fixed.
 2. The cases close as follows. S2: fixed. S3: already handled. S4: not
    built at LAGS = 1, rule stated and checked at LAGS = 3. S5: already
-   handled. S6: fixed.
+   handled. S6, S7 and S8: fixed.
 
 Minor findings
 --------------

@@ -298,7 +298,10 @@ Where requests meet
      - always return the set copied by the latest ``SEQUENCE`` read, so a set is
        never torn
    * - Access in the first ``hclk`` cycle after ``ahb_hresetn`` ends
-     - completes normally; a write is kept, a read returns the reset value
+     - completes normally; a write is kept, a read returns the reset value,
+       and a ``COMMIT`` is carried to the compute domain as at any other time
+   * - A result set becomes ready while the one before it is in flight
+     - it follows that set to the register block
    * - Access in the first ``hclk`` cycle after ``rst_n`` ends
      - completes normally; ``STATUS.COMPUTE_RESET`` reads 1 until the compute
        domain has its settings
@@ -309,8 +312,10 @@ Where requests meet
        still arrives
    * - ``ahb_hresetn`` asserted in mid-traffic
      - the compute domain runs on unchanged and ``fe_estimate`` is unaffected;
-       a settings transfer in flight completes; result sets that become ready
-       while the register block is in reset are not sent
+       a settings transfer in flight completes, and so does a result set in
+       flight; result sets that become ready while the register block is in
+       reset, or up to five ``hclk`` cycles after it is released, are not
+       sent, and every later set arrives
    * - Both resets asserted together for at least two ``hclk`` cycles
      - every register returns to its reset value and the committed settings to
        the defaults

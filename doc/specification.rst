@@ -433,16 +433,22 @@ transfer lost, duplicated or taken from a changing bus. The rules are:
   transfer.
 - The register block holds its results receiver while ``COMPUTE_RESET`` is
   set, that is from the compute reset until settings arrive.
-- Each sender takes its held bus from registers that the other domain's reset
-  clears asynchronously, so it confirms a load one cycle later and drops it if
+- Each sender copies its data from registers that the reset of its own clock
+  domain clears asynchronously, while the sender itself is not reset with
+  them. It therefore confirms a copy over the next clock edges and drops it if
   that reset arrived meanwhile. A commit is dropped when ``ahb_hresetn`` falls
   before the ``hclk`` edge after the ``COMMIT`` data phase, and a result set
   when ``rst_n`` falls shortly after ``fe_estimate_valid`` rises, in the
   window given in the interface description under Where requests meet.
   A torn bus is never offered.
-- A result set that is ready while the previous one is still in flight is not
-  sent. The sequence number shows the gap. This happens only while the
-  register block is in reset, since a transfer takes well under one segment.
+- The result sender copies each set into a register of its own, apart from
+  the held bus, whatever the state of the handshake. A set that is ready while
+  the one before it is still in flight waits there and follows it. A set waits
+  for one transfer at most, which takes well under one segment, so a newer set
+  never replaces it.
+- A result set is lost only when it is ready while the register block is in
+  reset as the result sender sees it, that is up to five ``hclk`` cycles
+  after ``ahb_hresetn`` is released. The sequence number shows the gap.
 
 The committed settings survive a reset of either domain alone, so a compute
 domain reset on its own receives the settings of the last commit. Each sender
@@ -452,14 +458,18 @@ reset rising as the other falls cannot leave a runt on the clear pins of a held
 bus. An overlap of at least two cycles of the sender's clock clears the whole
 sender and returns the committed settings to the defaults, and a shorter one
 clears all of it or none of it. The sender leaves reset two edges after either
-reset is released. The reset sequence that the chip must keep is given in the
-integration notes.
+reset is released. The first stage of the settings sender and its copy of the
+commit stand outside that reset: the first stage is reset with the register
+block, so a ``COMMIT`` in the first cycle after ``ahb_hresetn`` ends is taken
+and reaches the rest of the sender once it has left reset, and the copy has no
+reset, since it is read only after a commit. The reset sequence that the chip
+must keep is given in the integration notes.
 
 Test
 ----
 
 Every flip-flop is a scan flip-flop, in 16 chains: chains 0 to 14 on ``clk``,
-balanced to within one flip-flop and at most 400 long (364 or 365 at LAGS = 1),
+balanced to within one flip-flop and at most 400 long (374 or 375 at LAGS = 1),
 and chain 15 on ``hclk``, which holds the register block's flip-flops. Scan is inserted in the
 flow, and the scan ports are declared in the RTL with ``scan_out`` tied low
 there. The clock gates are ``sg13g2_slgcp_1`` with the test enable on

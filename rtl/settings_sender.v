@@ -18,9 +18,11 @@ module settings_sender #(
     wire acknowledge_sync;
     wire wanted_sync;
 
+    // the fabric reset is sampled without a reset of its own, so that it reads 1 two edges
+    // after ahb_hresetn is released, while the rest of this side may still be in reset
     synchronizer #(.WIDTH(1)) u_fabric_sync (
         .clk(hclk),
-        .rst_n(reset_n),
+        .rst_n(1'b1),
         .d(fabric_reset_n),
         .q(fabric_running)
     );
@@ -43,7 +45,11 @@ module settings_sender #(
     // the commit comes from registers that ahb_hresetn clears asynchronously, and this side
     // does not reset with them. the staged copy is used only once fabric_running shows that
     // the reset was still released one cycle after the write, so a torn capture is dropped.
-    reg [2:0]       staging;
+    // the first stage and the staged copy take a commit even while the rest of this side is
+    // still in reset, so a commit in the first cycle after ahb_hresetn ends is kept. the first
+    // stage resets with the register block, and the staged copy is read only after a commit.
+    reg             staging_first;
+    reg [2:1]       staging;
     reg             held;
     reg             loading;
     reg             carries_commit;
@@ -53,15 +59,21 @@ module settings_sender #(
 
     wire confirm = staging[2] & fabric_running;
     wire idle = ~request & ~loading & ~acknowledge_sync;
-    wire start = idle & ~(|staging) & (held | wanted_sync);
+    wire start = idle & ~staging_first & ~(|staging) & (held | wanted_sync);
+
+    always @(posedge hclk or negedge fabric_reset_n) begin
+        if (!fabric_reset_n)
+            staging_first <= 1'b0;
+        else
+            staging_first <= commit;
+    end
 
     always @(posedge hclk or negedge reset_n) begin
         if (!reset_n) begin
-            staging <= 3'b000;
+            staging <= 2'b00;
             held <= 1'b0;
         end else begin
-            staging[0] <= commit;
-            staging[1] <= staging[0] & fabric_running & ~commit;
+            staging[1] <= staging_first & fabric_running & ~commit;
             staging[2] <= staging[1] & fabric_running & ~commit;
             if (confirm)
                 held <= 1'b1;
@@ -89,7 +101,7 @@ module settings_sender #(
         end
     end
 
-    assign pending = (|staging) | held | (carries_commit & ~idle);
+    assign pending = staging_first | (|staging) | held | (carries_commit & ~idle);
 
     // settings registers
     wire staged_clk;
@@ -117,12 +129,8 @@ module settings_sender #(
         .gated_clk(bus_clk)
     );
 
-    always @(posedge staged_clk or negedge reset_n) begin
-        if (!reset_n)
-            staged <= {WIDTH{1'b0}};
-        else
-            staged <= commit_settings;
-    end
+    always @(posedge staged_clk)
+        staged <= commit_settings;
 
     always @(posedge committed_clk or negedge reset_n) begin
         if (!reset_n)

@@ -164,6 +164,24 @@ module mendoza_ace_tb;
     return t;
   endfunction
 
+  realtime hclk_fall = 0.0;
+  always @(negedge hclk) hclk_fall = $realtime;
+
+  function automatic realtime next_hclk_fall(realtime after);
+    realtime t;
+    t = hclk_fall;
+    while (t <= after) t += hclk_period;
+    return t;
+  endfunction
+
+  // the nearest clk edge of either polarity to a future time
+  function automatic real clk_edge_distance(realtime when);
+    real x;
+    x = (when - clk_rise) / (clk_period / 2.0);
+    x = x - $floor(x);
+    return (x < 0.5 ? x : 1.0 - x) * clk_period / 2.0;
+  endfunction
+
   // vectors
   typedef struct {
     string name;
@@ -303,7 +321,7 @@ module mendoza_ace_tb;
   logic [63:0] estimate_hold = '0;
   int sets_total = 0;
 
-  typedef enum int {DRIVE_IDLE, DRIVE_GARBAGE, DRIVE_STREAM, DRIVE_TAIL, DRIVE_ZERO} drive_mode_t;
+  typedef enum int {DRIVE_IDLE, DRIVE_GARBAGE, DRIVE_STREAM, DRIVE_TAIL, DRIVE_ZERO, DRIVE_PHASOR} drive_mode_t;
   drive_mode_t drv_mode = DRIVE_IDLE;
   int drv_i = 0;
   int drv_n = 0;
@@ -315,7 +333,8 @@ module mendoza_ace_tb;
   int drv_garbage_left = 0;
   bit drv_gap_after [MAX_SETS];
   int drv_index = -1;
-  bit drv_zero = 1'b0;
+  bit drv_probe = 1'b0;
+  int drv_phase = 0;
 
   // settings probe: a stream of zero samples, whose first set shows k by its timing and the mode by its value
   bit probe_on = 1'b0;
@@ -365,7 +384,7 @@ module mendoza_ace_tb;
       estimate_hold = '0;
       return;
     end
-    if (probe_on && fe_sample_valid && drv_zero && probe_first_cyc < 0) probe_first_cyc = cyc;
+    if (probe_on && fe_sample_valid && drv_probe && probe_first_cyc < 0) probe_first_cyc = cyc;
     if (fe_sample_valid && drv_index >= 0) begin
       accepted_total++;
       if (drv_index == 0 && st_start_cyc < 0) st_start_cyc = cyc;
@@ -420,6 +439,13 @@ module mendoza_ace_tb;
 
   always @(posedge clk_sample) if (checks_on) compute_monitor();
 
+  // amplitude 100, advancing a sixteenth of a turn per sample
+  function automatic logic [15:0] phasor_sample(int n);
+    real angle;
+    angle = 2.0 * 3.14159265358979 * real'(n) / 16.0;
+    return {8'(int'(100.0 * $cos(angle))), 8'(int'(100.0 * $sin(angle)))};
+  endfunction
+
   // sample driver
   // data is random whenever valid is low, so that a design taking data without valid fails
   function automatic void drive_sample();
@@ -428,13 +454,19 @@ module mendoza_ace_tb;
     logic [79:0] data;
     valid = 1'b0;
     index = -1;
-    drv_zero = 1'b0;
+    drv_probe = 1'b0;
     data = {16'($urandom), $urandom, $urandom};
     case (drv_mode)
       DRIVE_ZERO: begin
         valid = 1'b1;
         data = '0;
-        drv_zero = 1'b1;
+        drv_probe = 1'b1;
+      end
+      DRIVE_PHASOR: begin
+        valid = 1'b1;
+        data = {5{phasor_sample(drv_phase)}};
+        drv_phase = (drv_phase + 1) % 16;
+        drv_probe = 1'b1;
       end
       DRIVE_GARBAGE: begin
         valid = 1'b1;
@@ -869,6 +901,7 @@ module mendoza_ace_tb;
   bit wf_known = 1'b1;
   bit wf_value = 1'b0;
   longint hreset_rel_hcyc = -1000;
+  realtime hreset_release_time = 0.0;
   realtime hreset_assert_time = 0.0;
   int commits_total = 0;
 
@@ -903,6 +936,7 @@ module mendoza_ace_tb;
 
   always @(posedge ahb_hresetn) begin
     hreset_rel_hcyc = hcyc;
+    hreset_release_time = $realtime;
     sv_known0 = 1'b1;
     for (int i = 0; i < result_log.size(); i++)
       if (result_log[i].time_ns > hreset_assert_time - 2000.0) sv_known0 = 1'b0;
@@ -1316,7 +1350,7 @@ module mendoza_ace_tb;
     endtask
 
     // the first pulse sets the reset synchronizers, so that the second gives every reset a falling edge from any start state
-    static task automatic init_run();
+    static task automatic prime_resets();
       #1;
       rst_n = 1'b0;
       ahb_hresetn = 1'b0;
@@ -1326,6 +1360,10 @@ module mendoza_ace_tb;
       @(negedge clk);
       rst_n = 1'b1;
       repeat (6) @(posedge clk);
+    endtask
+
+    static task automatic init_run();
+      prime_resets();
       @(negedge hclk);
       ahb_hresetn = 1'b0;
       @(negedge clk);
@@ -1412,6 +1450,25 @@ module mendoza_ace_tb;
         if (!legal)
           fail($sformatf("settings probe: set %h after %0d zero samples matches no legal setting", probe_estimate, span + ESTIMATE_LATENCY - 1));
       end
+      repeat (5) @(posedge hclk);
+      compute_reset_release();
+      wait_settled();
+    endtask
+
+    // streams the same phasor on every antenna until the first set, then restarts as probe_settings does
+    // A fine delay of d samples on antenna a then shows as -d/16 turn in the estimate of antenna a.
+    static task automatic probe_delay(output logic [63:0] estimate);
+      probe_first_cyc = -1;
+      probe_set_cyc = -1;
+      probe_on = 1'b1;
+      @(negedge clk);
+      drv_phase = 0;
+      drv_mode = DRIVE_PHASOR;
+      wait (probe_set_cyc >= 0 || (probe_first_cyc >= 0 && cyc > probe_first_cyc + (1 << 14) + 2 * ESTIMATE_LATENCY));
+      compute_reset_assert();
+      probe_on = 1'b0;
+      estimate = probe_estimate;
+      if (probe_set_cyc < 0) fail("delay probe: no set after 2^14 phasor samples");
       repeat (5) @(posedge hclk);
       compute_reset_release();
       wait_settled();
@@ -2187,6 +2244,244 @@ module mendoza_ace_tb;
       reset_gate_sweep();
     endtask
 
+    // release edges
+
+    // both resets asserted together for four hclk cycles
+    static task automatic pair_assert();
+      bus_lock();
+      @(negedge clk);
+      rst_n = 1'b0;
+      drv_mode = DRIVE_GARBAGE;
+      @(negedge hclk);
+      ahb_hresetn = 1'b0;
+      repeat (3) @(negedge hclk);
+    endtask
+
+    // releases ahb_hresetn with the queued accesses and rst_n after_edge0 ns after E0
+    // E0 is the hclk rising edge before the release, so the first address phase is on E1. rst_n rises just
+    // after the next clk falling edge, so that the count of dropped samples stays exact.
+    static task automatic pair_release(input real after_edge0);
+      realtime release_time;
+      realtime rst_time;
+      release_time = next_hclk_fall($realtime);
+      rst_time = release_time - hclk_period / 2.0 + after_edge0;
+      fork
+        begin
+          wait_until(rst_time);
+          @(negedge clk);
+          #0.1;
+          rst_n = 1'b1;
+          drv_garbage_left = DROP_EDGES - 1;
+        end
+      join_none
+      release_hreset_on_drive = 1'b1;
+      ahb_run();
+      bus_unlock();
+      if (hreset_release_time < release_time - 0.001 || hreset_release_time > release_time + 0.001)
+        fatal($sformatf("ahb_hresetn was released at %0.3f ns, expected %0.3f ns", hreset_release_time, release_time));
+    endtask
+
+    // STATUS read outside the register model, so that each case reports its own outcome
+    static task automatic poll_status(output bit [31:0] value);
+      probe_mode = 1'b1;
+      bus_lock();
+      op_read(ADDR_STATUS);
+      ahb_run();
+      value = ops[0].rdata;
+      if (ops[0].error) fail("STATUS read answered with ERROR");
+      bus_unlock();
+      probe_mode = 1'b0;
+    endtask
+
+    // polls STATUS after a commit until the compute domain holds its settings
+    // The first read, every read issued while rst_n is asserted and every read that shows COMPUTE_RESET must
+    // show COMMIT_PENDING, since the compute domain has then not taken the commit.
+    static task automatic commit_polls(inout string problems);
+      bit [31:0] value;
+      bit [31:0] miss_value;
+      bit in_reset;
+      bit settled;
+      int reads;
+      int misses;
+      int uncommitted_reads;
+      realtime deadline;
+      reads = 0;
+      misses = 0;
+      uncommitted_reads = 0;
+      deadline = $realtime + 6000.0;
+      // a while loop, because Verilator 5.046 lost the updates of these locals after a forever loop left by break
+      settled = 1'b0;
+      while (!settled) begin
+        in_reset = !rst_n;
+        poll_status(value);
+        reads++;
+        if (verbose) $display("t=%0.3f ns: STATUS %h%s", $realtime, value, in_reset ? " with rst_n asserted" : "");
+        if ((reads == 1 || in_reset || value[0]) && !value[1]) begin
+          if (misses == 0) miss_value = value;
+          misses++;
+        end
+        if (value[3]) uncommitted_reads++;
+        settled = (value[1:0] == 2'b00 && !in_reset);
+        if (!settled && $realtime > deadline) begin
+          problems = {problems, $sformatf(", settings not taken within 6000 ns (STATUS %h)", value)};
+          settled = 1'b1;
+        end
+      end
+      if (misses > 0)
+        problems = {problems, $sformatf(", COMMIT_PENDING 0 in %0d of %0d STATUS reads before the settings were taken (first STATUS %h)", misses, reads, miss_value)};
+      if (uncommitted_reads > 0)
+        problems = {problems, $sformatf(", UNCOMMITTED 1 in %0d STATUS reads after the commit", uncommitted_reads)};
+    endtask
+
+    // releases the queued accesses after both resets and judges the settings that the compute domain takes
+    static task automatic release_case(input string label, input real after_edge0, input int k_expected, input bit qpsk_expected,
+                                       input bit delay_probe);
+      string problems;
+      int k;
+      bit qpsk;
+      logic [63:0] estimate;
+      logic [15:0] expected [4];
+      problems = "";
+      pair_release(after_edge0);
+      commit_polls(problems);
+      probe_settings(k, qpsk);
+      if (k != k_expected || qpsk != qpsk_expected)
+        problems = {problems, $sformatf(", %s in force, expected %s", probe_text(k, qpsk), probe_text(k_expected, qpsk_expected))};
+      // antenna 1 delayed by 4 samples against the others
+      if (delay_probe) begin
+        probe_delay(estimate);
+        expected = '{16'hC000, 16'h0000, 16'h0000, 16'h0000};
+        for (int b = 0; b < 4; b++)
+          if (circular_distance(estimate[16 * b +: 16], expected[b]) > 16'h0800) begin
+            problems = {problems, $sformatf(", delay probe estimate %h, expected %h %h %h %h within 0800 as DELAY 00000040 gives",
+                                            estimate, expected[3], expected[2], expected[1], expected[0])};
+            break;
+          end
+      end
+      if (problems != "") fail({label, ":", problems.substr(1, problems.len() - 1)});
+      else $display("%s: COMMIT_PENDING held until the settings were taken, %s in force", label, probe_text(k, qpsk));
+    endtask
+
+    // commits in the first hclk cycles after ahb_hresetn ends, while rst_n is still asserted or just released
+    static task automatic release_commits();
+      case_t a;
+      read_case("short_a", a);
+
+      prime_resets();
+      pair_assert();
+      checks_on = 1'b1;
+      op_write(ADDR_CONTROL, 32'h0000_0711);
+      op_write(ADDR_COMMIT, 32'h1);
+      op_read(ADDR_CONTROL);
+      release_case("power-on, CONTROL 00000711 on E1, COMMIT on E2, rst_n 100 ns after E0", 100.0, 8, 1'b1, 1'b0);
+      probe_lags();
+
+      pair_assert();
+      op_write(ADDR_COMMIT, 32'h1);
+      op_read(ADDR_CONTROL);
+      op_read(ADDR_DELAY);
+      release_case("both resets, COMMIT of the reset values on E1, rst_n 100 ns after E0", 100.0, 7, 1'b0, 1'b0);
+
+      pair_assert();
+      op_write(ADDR_CONTROL, 32'h0000_0711);
+      op_read(ADDR_CONTROL);
+      op_write(ADDR_COMMIT, 32'h1);
+      op_read(ADDR_CONTROL);
+      release_case("both resets, CONTROL 00000711 on E1, COMMIT on E3, rst_n 100 ns after E0", 100.0, 8, 1'b1, 1'b0);
+
+      configure(a);
+      start_stream(a.sets);
+      wait (drv_i >= 100 || st_aborted);
+      pair_assert();
+      wait_stream_done(1'b0);
+      op_write(ADDR_DELAY, 32'h0000_0040);
+      op_write(ADDR_COMMIT, 32'h1);
+      op_read(ADDR_DELAY);
+      op_read(ADDR_CONTROL);
+      release_case("both resets in mid-traffic, DELAY 00000040 on E1, COMMIT on E2, rst_n one hclk cycle after ahb_hresetn", 20.0, 7, 1'b0, 1'b1);
+    endtask
+
+    // ahb_hresetn alone from the hclk edge after a set of short_a until shortly before the next one
+    // The stream start is moved by up to 13 clk cycles so that the release, on an hclk falling edge, comes the
+    // wanted number of hclk cycles before fe_estimate_valid of the next set rises. That set is ready more than
+    // five hclk cycles after the release, so SEQUENCE must show it before the third set comes.
+    static task automatic result_release_sweep();
+      case_t a;
+      real offsets [7] = '{5.5, 6.0, 7.05, 7.5, 8.0, 9.0, 12.0};
+      realtime start;
+      realtime lead;
+      realtime now;
+      realtime valid_rise;
+      realtime release_time;
+      realtime best_release;
+      real error;
+      real best_error;
+      real offset;
+      int best_delay;
+      int base;
+      int arrived;
+      bit [31:0] value;
+      read_case("short_a", a);
+      configure(a);
+      start_stream(a.sets);
+      start = $realtime;
+      wait_stream_done(1'b0);
+      lead = result_log[st_log_base + 1].time_ns + clk_lead - clk_period - start;
+      arrived = 0;
+      foreach (offsets[i]) begin
+        configure(a);
+        @(negedge clk);
+        now = $realtime;
+        best_delay = -1;
+        best_error = 1.0e9;
+        best_release = 0.0;
+        for (int m = 0; m < 14; m++) begin
+          valid_rise = now + real'(m + 1) * clk_period + lead;
+          release_time = next_hclk_fall(valid_rise - (offsets[i] + 0.5) * hclk_period);
+          error = (valid_rise - release_time) / hclk_period - offsets[i];
+          if (error < 0.0) error = -error;
+          if (error < best_error && clk_edge_distance(release_time) >= 0.3) begin
+            best_error = error;
+            best_delay = m;
+            best_release = release_time;
+          end
+        end
+        if (best_error > 0.1) fatal($sformatf("no stream start puts the release %0.2f hclk cycles before a set", offsets[i]));
+        repeat (best_delay) @(negedge clk);
+        start_stream(a.sets);
+        base = st_log_base;
+        wait (result_log.size() > base || st_aborted);
+        fabric_reset_assert();
+        wait_until(best_release - 0.75 * hclk_period);
+        fabric_reset_release(i);
+        if (hreset_release_time < best_release - 0.001 || hreset_release_time > best_release + 0.001)
+          fatal($sformatf("ahb_hresetn was released at %0.3f ns, expected %0.3f ns", hreset_release_time, best_release));
+        value = '0;
+        while (last_match < base + 1 && result_log.size() < base + 3 && !st_aborted) ahb_read(ADDR_SEQUENCE, value);
+        if (result_log.size() < base + 2) fatal("result release sweep: the stream's second set was not sent");
+        valid_rise = result_log[base + 1].time_ns + clk_lead - clk_period;
+        offset = (valid_rise - best_release) / hclk_period;
+        if (offset < offsets[i] - 0.1 || offset > offsets[i] + 0.1)
+          fatal($sformatf("the release came %0.2f hclk cycles before the set, not %0.2f", offset, offsets[i]));
+        if (last_match == base + 1) begin
+          arrived++;
+          read_results();
+          $display("ahb_hresetn released %0.2f hclk cycles before fe_estimate_valid of set %0d: shown by SEQUENCE, shadow bit-exact",
+                   offset, result_log[base + 1].seq);
+        end else begin
+          fail($sformatf("ahb_hresetn released %0.2f hclk cycles before fe_estimate_valid of set %0d: the set was lost, SEQUENCE read %0d until set %0d came",
+                         offset, result_log[base + 1].seq, value[15:0], result_log[base + 1].seq + 1));
+        end
+        wait_stream_done(1'b0);
+      end
+      $display("ahb_hresetn released 5.5 to 12 hclk cycles before a set of %s: %0d of %0d sets arrived", a.name, arrived, $size(offsets));
+    endtask
+
+    static task automatic test_release_edges();
+      release_commits();
+      result_release_sweep();
+    endtask
+
     // At about -10 dB the prompt phase alone is off by up to about half the branch spacing, so the check is
     // that each settled estimate lies on the branch next to the true phase: within 90 degrees in BPSK, and
     // within 45 degrees plus 5 for the data-aided phase at a branch boundary in QPSK.
@@ -2441,6 +2736,7 @@ module mendoza_ace_tb;
       "ahb": begin hclk_offset = 15.37; watchdog_ns = 300000.0; end
       "reset_edges": begin hclk_offset = 4.21; watchdog_ns = 3000000.0; end
       "low_snr": begin hclk_offset = 6.43; watchdog_ns = 1000000.0; end
+      "release_edges": begin hclk_offset = 8.77; watchdog_ns = 300000.0; end
       default: fatal($sformatf("unknown run +test=%s", test_name));
     endcase
     void'($value$plusargs("hclk_offset_ns=%f", hclk_offset));
@@ -2461,6 +2757,7 @@ module mendoza_ace_tb;
       "ahb": Bench::test_ahb();
       "reset_edges": Bench::test_reset_edges();
       "low_snr": Bench::test_low_snr();
+      "release_edges": Bench::test_release_edges();
       default: ;
     endcase
     repeat (4) @(posedge hclk);
