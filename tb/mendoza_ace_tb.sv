@@ -321,7 +321,7 @@ module mendoza_ace_tb;
   logic [63:0] estimate_hold = '0;
   int sets_total = 0;
 
-  typedef enum int {DRIVE_IDLE, DRIVE_GARBAGE, DRIVE_STREAM, DRIVE_TAIL, DRIVE_ZERO, DRIVE_PHASOR} drive_mode_t;
+  typedef enum int {DRIVE_IDLE, DRIVE_GARBAGE, DRIVE_STREAM, DRIVE_TAIL, DRIVE_ZERO, DRIVE_PHASOR, DRIVE_PATTERN} drive_mode_t;
   drive_mode_t drv_mode = DRIVE_IDLE;
   int drv_i = 0;
   int drv_n = 0;
@@ -341,6 +341,15 @@ module mendoza_ace_tb;
   longint probe_first_cyc = -1;
   longint probe_set_cyc = -1;
   logic [63:0] probe_estimate = '0;
+
+  // generated stream, whose sets are logged without vectors
+  bit pattern_on = 1'b0;
+  bit drv_pattern = 1'b0;
+  int pattern_index = 0;
+  int pattern_length = 0;
+  longint pattern_first_cyc = -1;
+  logic [63:0] pattern_sets [$];
+  longint pattern_latency [$];
 
   // a set is not sent to the register block when rst_n falls before the clk edge after the one that loads it
   always @(negedge rst_n) begin
@@ -385,6 +394,7 @@ module mendoza_ace_tb;
       return;
     end
     if (probe_on && fe_sample_valid && drv_probe && probe_first_cyc < 0) probe_first_cyc = cyc;
+    if (pattern_on && fe_sample_valid && drv_pattern && pattern_first_cyc < 0) pattern_first_cyc = cyc;
     if (fe_sample_valid && drv_index >= 0) begin
       accepted_total++;
       if (drv_index == 0 && st_start_cyc < 0) st_start_cyc = cyc;
@@ -399,6 +409,10 @@ module mendoza_ace_tb;
           probe_set_cyc = cyc;
           probe_estimate = fe_estimate;
         end
+        log_set(fe_estimate, 0, 1'b0);
+      end else if (pattern_on) begin
+        pattern_sets.push_back(fe_estimate);
+        pattern_latency.push_back(cyc - pattern_first_cyc);
         log_set(fe_estimate, 0, 1'b0);
       end else if (!st_live || st_aborted || st_got >= st_sets) begin
         fail($sformatf("estimate set %h sent when no set is due", fe_estimate));
@@ -446,6 +460,20 @@ module mendoza_ace_tb;
     return {8'(int'(100.0 * $cos(angle))), 8'(int'(100.0 * $sin(angle)))};
   endfunction
 
+  // generated stream at k = 7
+  // The reference is (100, 40) and antenna 4 its negative, so antenna 4 reads a half turn and is rotated by it
+  // from the third segment on. Antennas 2 and 3 are zero, so the decision of baseline 0 is the quadrant of the
+  // rotated antenna 4 alone. Antenna 1 is j times the reference on the last sample of each segment and zero
+  // elsewhere, so rotating that one sample of antenna 4 by the wrong estimate moves antenna 1 to its other branch.
+  function automatic logic [79:0] pattern_sample(int n);
+    logic [79:0] data;
+    data = '0;
+    data[15:0] = {8'sd100, 8'sd40};
+    data[79:64] = {-8'sd100, -8'sd40};
+    if ((n % 128) == 127) data[31:16] = {-8'sd40, 8'sd100};
+    return data;
+  endfunction
+
   // sample driver
   // data is random whenever valid is low, so that a design taking data without valid fails
   function automatic void drive_sample();
@@ -455,6 +483,7 @@ module mendoza_ace_tb;
     valid = 1'b0;
     index = -1;
     drv_probe = 1'b0;
+    drv_pattern = 1'b0;
     data = {16'($urandom), $urandom, $urandom};
     case (drv_mode)
       DRIVE_ZERO: begin
@@ -467,6 +496,13 @@ module mendoza_ace_tb;
         data = {5{phasor_sample(drv_phase)}};
         drv_phase = (drv_phase + 1) % 16;
         drv_probe = 1'b1;
+      end
+      DRIVE_PATTERN: begin
+        valid = 1'b1;
+        data = pattern_sample(pattern_index);
+        drv_pattern = 1'b1;
+        pattern_index++;
+        if (pattern_index >= pattern_length) drv_mode = drv_tail ? DRIVE_TAIL : DRIVE_IDLE;
       end
       DRIVE_GARBAGE: begin
         valid = 1'b1;
@@ -905,6 +941,10 @@ module mendoza_ace_tb;
   realtime hreset_assert_time = 0.0;
   int commits_total = 0;
 
+  // both resets held together for two hclk cycles or more clear both senders, so no earlier set can arrive
+  realtime pair_start = -1.0;
+  bit pair_cleared = 1'b0;
+
   // revision 1.2, a window depth of 256 segments, five antennas and the lags of the vectors
   function automatic bit [31:0] configuration_value();
     return {4'd1, 4'd2, 4'd0, 12'd256, 4'd5, 4'(lags_file)};
@@ -918,12 +958,19 @@ module mendoza_ace_tb;
   always @(negedge rst_n) begin
     rst_fall_hcyc = hcyc;
     cr_known0 = 1'b0;
+    if (!ahb_hresetn) pair_start = $realtime;
   end
 
-  always @(posedge rst_n) rst_rise_hcyc = hcyc;
+  always @(posedge rst_n) begin
+    rst_rise_hcyc = hcyc;
+    if (!ahb_hresetn && pair_start >= 0.0 && $realtime - pair_start >= 2.0 * hclk_period - 0.001) pair_cleared = 1'b1;
+    pair_start = -1.0;
+  end
 
   always @(negedge ahb_hresetn) begin
     hreset_assert_time = $realtime;
+    pair_cleared = 1'b0;
+    if (!rst_n) pair_start = $realtime;
     reg_control = '0;
     reg_delay = '0;
     uncommitted = 1'b1;
@@ -940,6 +987,12 @@ module mendoza_ace_tb;
     sv_known0 = 1'b1;
     for (int i = 0; i < result_log.size(); i++)
       if (result_log[i].time_ns > hreset_assert_time - 2000.0) sv_known0 = 1'b0;
+    if (!rst_n && pair_start >= 0.0 && $realtime - pair_start >= 2.0 * hclk_period - 0.001) pair_cleared = 1'b1;
+    pair_start = -1.0;
+    if (pair_cleared) begin
+      sv_known0 = 1'b1;
+      for (int i = 0; i < result_log.size(); i++) result_log[i].dropped = 1'b1;
+    end
     wf_known = sv_known0;
     wf_value = 1'b0;
   end
@@ -1760,7 +1813,76 @@ module mendoza_ace_tb;
       start_stream(cur.sets);
       wait_stream_done();
       $display("commits in mid-traffic: %s bit-exact after every restart", cur.name);
+      pattern_restarts();
     endtask
+
+    // a stream of generated samples from its first one, logging every set and its latency
+    static task automatic pattern_stream(input int nseg, input bit tail);
+      pattern_index = 0;
+      pattern_length = nseg << 7;
+      pattern_first_cyc = -1;
+      pattern_sets.delete();
+      pattern_latency.delete();
+      pattern_on = 1'b1;
+      drv_tail = tail;
+      @(negedge clk);
+      drv_mode = DRIVE_PATTERN;
+    endtask
+
+    static task automatic pattern_wait(input int count);
+      longint deadline;
+      deadline = cyc + longint'(count + 2) * 128 + 400;
+      wait (pattern_sets.size() >= count || cyc > deadline);
+      if (pattern_sets.size() < count) fail($sformatf("pattern stream: %0d of %0d sets seen", pattern_sets.size(), count));
+    endtask
+
+    // the pattern stream after a restart in mid-traffic against the same stream after a restart from idle
+    // A commit restarts the averages, the segment count, the window and the estimate in force, so the sets and
+    // their latencies must be equal. The commit is written as the first stream ends, so it waits for the
+    // estimator, and samples stay valid until the cycle after the last set.
+    static task automatic pattern_restarts();
+      logic [63:0] idle_sets [$];
+      longint idle_latency [$];
+      int errors_before;
+      errors_before = errors;
+      bus_lock();
+      op_write(ADDR_CONTROL, 32'h0000_0000);
+      op_write(ADDR_DELAY, 32'h0000_0000);
+      op_write(ADDR_COMMIT, 32'h1);
+      op_read(ADDR_STATUS);
+      ahb_run();
+      bus_unlock();
+      wait_settled();
+      pattern_stream(3, 1'b1);
+      wait (drv_mode != DRIVE_PATTERN);
+      commit_only();
+      pattern_wait(3);
+      drv_mode = DRIVE_IDLE;
+      drv_tail = 1'b0;
+      idle_sets = pattern_sets;
+      idle_latency = pattern_latency;
+      repeat (12) @(negedge clk);
+      pattern_stream(3, 1'b0);
+      pattern_wait(3);
+      pattern_on = 1'b0;
+      for (int g = 0; g < 3 && g < pattern_sets.size() && g < idle_sets.size(); g++) begin
+        if (pattern_sets[g] != idle_sets[g] || pattern_latency[g] != idle_latency[g])
+          fail($sformatf("pattern stream after a restart in mid-traffic: set %0d %h in cycle %0d of the stream, after a restart from idle %h in cycle %0d",
+                         g, pattern_sets[g], pattern_latency[g], idle_sets[g], idle_latency[g]));
+        pattern_truth(pattern_sets[g], g, "after a restart in mid-traffic");
+        pattern_truth(idle_sets[g], g, "after a restart from idle");
+      end
+      if (errors == errors_before)
+        $display("pattern stream: 3 sets equal after a restart from idle and in mid-traffic, the last %h", pattern_sets[2]);
+    endtask
+
+    // antenna 1 is j times the reference, antenna 4 its negative, and antennas 2 and 3 carry nothing
+    static function automatic void pattern_truth(logic [63:0] estimate, int g, string where);
+      if (circular_distance(estimate[15:0], 16'h4000) > 16'h0200 || estimate[31:16] != ZERO_ESTIMATE_BPSK ||
+          estimate[47:32] != ZERO_ESTIMATE_BPSK || circular_distance(estimate[63:48], 16'h8000) > 16'h0200)
+        fail($sformatf("pattern stream %s: set %0d %h, expected 8000, %h, %h and 4000 within 0200 for antennas 4 to 1",
+                       where, g, estimate, ZERO_ESTIMATE_BPSK, ZERO_ESTIMATE_BPSK));
+    endfunction
 
     static task automatic test_resets();
       case_t a;
@@ -1890,6 +2012,70 @@ module mendoza_ace_tb;
       start_stream(3);
       wait_stream_done();
       $display("both resets: defaults restored, window1 bit-exact");
+      pair_result_sweep(w1);
+    endtask
+
+    // both resets from the cycle of a set until past its transfer, with ahb_hresetn falling one clk cycle or about
+    // four hclk cycles ahead of rst_n, so that the result request is high when the overlap begins in some cases
+    // The overlap of three hclk cycles clears the result sender, so the set must not arrive. STATUS and SEQUENCE
+    // are read on until well after COMPUTE_RESET clears, when the results receiver is released, and must show
+    // no set until the compute domain sends its first one.
+    static task automatic pair_result_sweep(input case_t w1);
+      int cases;
+      int logged;
+      int shown;
+      string order;
+      cases = 0;
+      configure(w1);
+      for (int lead = 0; lead < 2; lead++) begin
+        for (int d = 0; d <= 18; d += 2) begin
+          order = (lead == 0) ? "one clk cycle" : "four hclk cycles";
+          start_stream(2);
+          wait (st_got >= 1 || st_aborted);
+          repeat (d) @(negedge clk);
+          bus_lock();
+          ahb_hresetn = 1'b0;
+          repeat (4 * lead) @(negedge hclk);
+          @(negedge clk);
+          rst_n = 1'b0;
+          drv_mode = DRIVE_GARBAGE;
+          repeat (3) @(negedge hclk);
+          @(negedge clk);
+          #0.1;
+          rst_n = 1'b1;
+          drv_garbage_left = DROP_EDGES - 1;
+          clear_queue();
+          op_read(ADDR_STATUS);
+          op_read(ADDR_SEQUENCE);
+          release_hreset_on_drive = 1'b1;
+          ahb_run();
+          bus_unlock();
+          wait (drv_mode == DRIVE_IDLE);
+          wait_stream_done(1'b0);
+          wait_settled();
+          logged = result_log.size();
+          probe_mode = 1'b1;
+          bus_lock();
+          for (int i = 0; i < 8; i++) begin
+            op_read(ADDR_STATUS, 1);
+            op_read(ADDR_SEQUENCE);
+          end
+          ahb_run();
+          shown = 0;
+          for (int i = 0; i < 16; i += 2)
+            if (shown == 0 && (ops[i].rdata[4] || ops[i + 1].rdata != 0)) shown = i / 2 + 1;
+          if (shown > 0)
+            fail($sformatf("both resets %0d clk cycles after a set, ahb_hresetn %0s ahead of rst_n: STATUS %h and SEQUENCE %h in read %0d after COMPUTE_RESET cleared, with no set sent since the resets",
+                           d, order, ops[2 * shown - 2].rdata, ops[2 * shown - 1].rdata, shown));
+          if (result_log.size() != logged) fail("both resets after a set: fe_estimate_valid rose with no samples streamed");
+          bus_unlock();
+          probe_mode = 1'b0;
+          cases++;
+        end
+      end
+      stream_held(w1, 2);
+      $display("both resets 0 to 18 clk cycles after a set, ahb_hresetn one clk cycle or four hclk cycles ahead: no set shown in %0d cases, and the next stream's sets arrived",
+               cases);
     endtask
 
     // rst_n either side of the hclk edge that samples the settings acknowledge, with STATUS read on every edge
@@ -2477,9 +2663,87 @@ module mendoza_ace_tb;
       $display("ahb_hresetn released 5.5 to 12 hclk cycles before a set of %s: %0d of %0d sets arrived", a.name, arrived, $size(offsets));
     endtask
 
+    // rst_n alone released 1 to 8.5 ns after an hclk edge E0, with CONTROL and DELAY written during the reset and
+    // COMMIT with its address phase on E1
+    // The compute domain raises its own request after the release, and two hclk synchronizer stages keep it from
+    // the settings sender until E2, the edge that takes the COMMIT, so the commit meets no transfer. It is
+    // requested on E7, and the compute domain takes it on the third clk edge after that and starts with it. Zero
+    // samples are valid throughout, so the first set shows the mode and, by its cycle, the edge of the only
+    // restart. E0 is chosen so that E7 lies 0.5 ns or more from every clk edge.
+    static task automatic compute_release_commits();
+      case_t b;
+      real offsets [4] = '{1.0, 3.5, 6.0, 8.5};
+      realtime edge0;
+      realtime request_edge;
+      realtime take_edge;
+      longint first_cyc;
+      longint expected_cyc;
+      int tries;
+      bit found;
+      real x;
+      read_case("short_b", b);
+      foreach (offsets[i]) begin
+        configure(b);
+        compute_reset_assert();
+        bus_lock();
+        op_write(ADDR_CONTROL, 32'h0000_0000);
+        op_write(ADDR_DELAY, 32'h0000_0000);
+        ahb_run();
+        tries = 0;
+        found = 1'b0;
+        while (!found) begin
+          @(posedge hclk);
+          edge0 = $realtime;
+          request_edge = edge0 + 7.0 * hclk_period;
+          x = (request_edge - clk_rise) / clk_period;
+          x = x - $floor(x);
+          found = (tries >= 4 && x * clk_period >= 0.5 && (1.0 - x) * clk_period >= 0.5);
+          tries++;
+          if (tries > 50) fatal("no hclk edge found with the clk phase that the release commit case needs");
+        end
+        take_edge = next_clk_rise(request_edge) + 2.0 * clk_period;
+        wait_until(edge0 + offsets[i]);
+        rst_n = 1'b1;
+        drv_mode = DRIVE_ZERO;
+        probe_first_cyc = -1;
+        probe_set_cyc = -1;
+        probe_on = 1'b1;
+        first_cyc = -1;
+        op_write(ADDR_COMMIT, 32'h1);
+        for (int r = 0; r < 4; r++) op_read(ADDR_STATUS);
+        fork
+          ahb_run();
+          begin
+            wait (ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == ADDR_COMMIT);
+            @(posedge hclk);
+            if ($realtime - edge0 < hclk_period - 0.001 || $realtime - edge0 > hclk_period + 0.001)
+              fatal($sformatf("the COMMIT address phase was taken %0.2f ns after E0", $realtime - edge0));
+            wait_until(take_edge + 1.5 * clk_period);
+            first_cyc = cyc;
+          end
+        join
+        bus_unlock();
+        expected_cyc = first_cyc + 127 + ESTIMATE_LATENCY;
+        wait (probe_set_cyc >= 0 || cyc > expected_cyc + 400);
+        compute_reset_assert();
+        probe_on = 1'b0;
+        if (probe_set_cyc < 0)
+          fail($sformatf("rst_n %0.1f ns after E0, COMMIT on E1: no set from the zero stream", offsets[i]));
+        else if (probe_set_cyc != expected_cyc || probe_estimate != {4{ZERO_ESTIMATE_BPSK}})
+          fail($sformatf("rst_n %0.1f ns after E0, COMMIT on E1: first set %h in clk cycle %0d, expected %h in cycle %0d from one restart on the third clk edge after E7",
+                         offsets[i], probe_estimate, probe_set_cyc, {4{ZERO_ESTIMATE_BPSK}}, expected_cyc));
+        else
+          $display("rst_n %0.1f ns after E0, COMMIT on E1: BPSK k = 7 in force from the third clk edge after E7", offsets[i]);
+        repeat (5) @(posedge hclk);
+        compute_reset_release();
+        wait_settled();
+      end
+    endtask
+
     static task automatic test_release_edges();
       release_commits();
       result_release_sweep();
+      compute_release_commits();
     endtask
 
     // At about -10 dB the prompt phase alone is off by up to about half the branch spacing, so the check is
