@@ -169,6 +169,34 @@ foreach inst [$block getInsts] {
 set memory_fixes [insert_buffers $far_read_nets sg13g2_buf_4 memeco 12.0]
 puts "eco: $memory_fixes SRAM read data nets buffered at the pin"
 
+# A driver on a setup path under 0.05 ns whose edge is slower than 0.4 ns gets a strong buffer beside it. In
+# run F12 an xnor2_1 of window 2's running-sum update drove 98 fF over the upper SRAM row with a 1.28 ns
+# edge, and repair_timing could not buffer its net (RSZ-0075), which left -0.59 ns. Once that driver was
+# buffered, the register that starts the same sum drove 154 fF with a 0.97 ns edge, so the second round
+# looks again on its fresh extraction. The driver is found through the timer's own pin, since odb's lookup
+# by name misses names with brackets.
+proc buffer_weak_drivers {prefix} {
+    set weak_drivers {}
+    foreach end [find_timing_paths -path_delay max -corner slow -slack_max 0.05 -group_path_count 100 \
+            -endpoint_path_count 1] {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.4} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [dict exists $weak_drivers [[$iterm getNet] getName]]} continue
+            set loads {}
+            foreach load [[$iterm getNet] getITerms] {
+                if {$load eq $iterm || ![$load isInputSignal]} continue
+                lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            }
+            lassign [$iterm getAvgXY] found x y
+            dict set weak_drivers [[$iterm getNet] getName] [list [[$iterm getNet] getName] $loads $x $y]
+        }
+    }
+    return [insert_buffers [dict values $weak_drivers] sg13g2_buf_8 $prefix 0.0]
+}
+puts "eco: [buffer_weak_drivers slweco1] slow drivers on setup paths buffered"
+
 repair_design -slew_margin 20 -cap_margin 20
 set diode_nets {}
 foreach diode $diodes {
@@ -342,7 +370,9 @@ puts "eco: round 2, [expr {[llength $violators] - [llength $unmended]}] of [llen
 if {[llength $unmended] > 0} {
     puts "eco: round 2, not mended: [join $unmended {, }]"
 }
-if {[llength $violators] > [llength $unmended]} {
+set weak_fixes [buffer_weak_drivers slweco2]
+puts "eco: round 2, $weak_fixes slow drivers on setup paths buffered"
+if {[llength $violators] > [llength $unmended] || $weak_fixes > 0} {
     route_round 2
 } else {
     global_route -end_incremental
