@@ -23,7 +23,7 @@ layers. TopMetal2 carries nothing of the macro's, so the chip's fill covers
 TopMetal2 over the outline, and the kit's TopMetal2 density rule is judged on
 the chip.
 
-The kit's density deck, in the release verdict of run F11 on the filled
+The kit's density deck, in the release verdict of run F12 on the filled
 database, gave these global densities over the die (drawing and filler
 datatypes), and no 800 um window outside the kit's limits on the layers that
 have window rules (Activ and Metal1 to Metal5):
@@ -35,38 +35,38 @@ have window rules (Activ and Metal1 to Metal5):
      - Density
      - Kit
    * - Activ
-     - 35.97%
+     - 36.06%
      - 35% to 55%
    * - GatPoly
-     - 23.02%
+     - 22.90%
      - at least 15%
    * - Metal1
-     - 39.18%
+     - 39.26%
      - 35% to 60%
    * - Metal2
-     - 35.25%
+     - 35.48%
      - 35% to 60%
    * - Metal3
-     - 37.61%
+     - 37.98%
      - 35% to 60%
    * - Metal4
-     - 44.97%
+     - 45.35%
      - 35% to 60%
    * - Metal5
-     - 46.72%
+     - 47.08%
      - 35% to 60%
    * - TopMetal1
-     - 30.20%
+     - 30.93%
      - 25% to 70%
    * - TopMetal2
      - 0%, the chip's
      - 25% to 70%
 
-Metal2 is 0.25 points above its minimum, so a later change that adds
+Metal2 is 0.48 points above its minimum, so a later change that adds
 Metal2 wiring or keeps more nets clear of fill must be measured again.
 
 The fill keeps the kit's filler rules, the extra rules' filler space
-included, and gave no marker of the main or the extra rules in run F11.
+included, and gave no marker of the main or the extra rules in run F12.
 
 Pins are grouped by edge so that each interface faces its partner:
 
@@ -85,7 +85,7 @@ Pins are grouped by edge so that each interface faces its partner:
 
 The pin order along each edge, with each pin's layer and position, is written
 by ``make pin-order`` for the channelizer owner (``build/final/pin_order.txt``).
-The listing of run F7 is ``runs/pin_order.txt``, the same as that of run F6.
+The listing of run F12 is ``runs/pin_order.txt``, the same as that of runs F6 and F7.
 
 Clocks and timing
 -----------------
@@ -158,23 +158,16 @@ ports are tied off inside the macro.
 Hand-off
 --------
 
-The figures of this section are from run F8 on commit 9d8a0c9, whose
-hand-off check ran on the hand-off of the release database and on that of
-ECO 1, which is release 1.2's hand-off. ECO 1 changes only logic behind
-``ahb_hrdata`` and the two AHB decode registers, and the figures below are
-those of the release database where the two differ (runs/f8_own_scripts.txt
-gives both).
-Run F9 on commit 0f1778c, the release run of 1.2, wrote both hand-offs again
-from an empty build folder. Their LEF, four Liberty views, two SDC files and
-pin order equal F8's byte for byte, and their netlists equal F8's once the
-checkout path in net names is left out. Their GDS and SPEF files differ from
-F8's in size and were not compared further. The hand-off check passed on both
-(runs/f9_own_scripts.txt).
-The hand-off of release 1.3 is written from the filled database by
-``make fill-handoff`` (run F11 on commit 0fd549d). Its GDS carries the fill,
-and its views and parasitics come from the filled database, whose extraction
-is that of the unfilled one because the extractor does not read fill. The
-hand-off check passed on it (runs/f11_own_scripts.txt).
+The figures of this section are from run F12, the release run of 1.4, whose
+hand-off is written from the filled database by ``make fill-handoff``. Its
+GDS carries the fill, and its views and parasitics come from the filled
+database, whose extraction equals that of the unfilled one because the
+extractor does not read fill. The hand-off check passed on it
+(runs/f12_own_scripts.txt). The figures in the tables under Clocks and Port
+timing below, and in the port budgets after them, are those of run F8 on
+release 1.1's layout. They were not transcribed again from release 1.4's
+views, which carry that layout's own figures and which the hand-off check
+compares with the block's own timing.
 
 The macro is handed over as one set of files, collected by ``make handoff``
 from the final database into ``build/handoff``. Every file is copied or

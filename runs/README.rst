@@ -232,21 +232,29 @@ counts cells and SRAMs over the core.
      - 0 markers; filled: TopMetal2 density only
      - 898,761 (filled 898,979)
      - fill.rst
+   * - F12
+     - e65cc74, make signoff over the stages of an empty-folder build of the same content, in a clean checkout
+     - GDS, fill, sign-off, release verdict and hand-off of release 1.4
+     - -0.010 (-0.059 with the fill grounded)
+     - -0.01
+     - +0.030 functional; shift removal -0.229, shift hold -0.078
+     - 0
+     - TopMetal2 density only
+     - 913,815
+     - release_1_4.rst
 
 From F1 on, the slack is from sign-off on extracted parasitics with
 propagated clocks, and the hold figure is the worst of every mode and corner.
 Cell counts per LAGS value are in lags_choice.rst.
 
 signoff.csv holds the main figures that ``signoff run
-signoff/mendoza_ace.toml --record`` wrote, renewed on run F6 and written
-again by runs F7 to F11, with the rows of ECO 1 from F8 on and those of the
-filled database from F10. final_loops.rpt
-(``make loop-report``, scripts/loop_report.tcl), final_clocks.rpt (``make
-clock-report``), pin_order.txt (scripts/pin_order.tcl) and floorplan.png
-(``make floorplan-picture``) are generated from run F6's final database by
-the scripts named. Run F7 gave the same files byte for byte, and run F9 the
-same loop report, clock table, pin order and floorplan picture. layout.png
-and layout_corner.png (``make layout-picture``) are drawn from the filled
-GDS of run F10: the whole block's metal, and the north-east corner with its
-Activ, GatPoly and Metal1 fill. Drawn again from F11's filled GDS, both
-files are equal byte for byte.
+signoff/mendoza_ace.toml --record`` wrote, renewed on run F6, written again
+by runs F7 to F11 with the rows of ECO 1 and the filled database, and by run
+F12 for the filled database of release 1.4. final_loops.rpt
+(``make loop-report``, scripts/loop_report.tcl, here on the filled
+database), final_clocks.rpt (``make clock-report``), pin_order.txt
+(scripts/pin_order.tcl) and floorplan.png (``make floorplan-picture``) are
+generated from run F12's databases by the scripts named. layout.png and
+layout_corner.png (``make layout-picture``) are drawn from F12's filled GDS:
+the whole block's metal, and the north-east corner with its Activ, GatPoly
+and Metal1 fill.
