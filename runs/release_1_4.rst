@@ -213,7 +213,7 @@ Run F12
 -------
 
 Run F12 is ``make signoff SIGNOFF_FLAGS="-j 4 --record" RUN=F12`` on commit
-e65cc74 in a clean checkout at ``/work/rel``, with the release verdict
+e65cc74 in a clean checkout, with the release verdict
 (``signoff run signoff/mendoza_ace.toml -j 4 --release``) in a run of its own
 beside it. The checkout's build folder was a copy of the one in which the
 same content had been built: synthesis to detailed routing from an empty
