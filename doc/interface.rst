@@ -314,8 +314,9 @@ Where requests meet
      - the compute domain runs on unchanged and ``fe_estimate`` is unaffected;
        a settings transfer in flight completes, and so does a result set in
        flight; result sets that become ready while the register block is in
-       reset, or up to five ``hclk`` cycles after it is released, are not
-       sent, and every later set arrives
+       reset are not sent, a set ready within five ``hclk`` cycles after
+       either edge of the reset may be sent or not, and every later set
+       arrives
    * - Both resets asserted together for at least two ``hclk`` cycles
      - every register returns to its reset value and the committed settings to
        the defaults

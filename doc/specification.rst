@@ -512,8 +512,8 @@ standard cells, without filler or decap, took 834,276 um2, which is 1.27 times
 the synthesized cell area without ABC's buffers. The core area is therefore
 (834,276 + 372,722) / 0.54 = 2,235,181 um2, where 372,722 um2 is the four SRAMs
 at 784.48 x 118.78 um. The die is 1.5 times as wide as it is tall, with
-margins of 10.08 um to the core at the west and east edges and 11.34 um at the
-north and south edges, on the site and row grid. This gives a die of
+margins of 10.08 um to the core at the west and east edges, 11.34 um at the
+south edge and 14.28 um at the north edge, on the site and row grid. This gives a die of
 1,858.56 x 1,239.00 um (2,302,756 um2) and a core of 1,838.40 x 1,213.38 um,
 so the passage between the upper SRAMs is about 270 um wide.
 
