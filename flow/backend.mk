@@ -4,7 +4,8 @@ ROUTE_SETUP_LIMIT ?= -0.3
 
 CTS_INPUTS = flow/common.tcl flow/backend.tcl flow/cts.tcl sdc/func.sdc
 ROUTE_INPUTS = flow/common.tcl flow/backend.tcl flow/route.tcl sdc/func.sdc
-ECO_INPUTS = flow/common.tcl flow/backend.tcl flow/eco.tcl sdc/func.sdc sdc/shift.sdc
+ECO_INPUTS = flow/common.tcl flow/backend.tcl flow/eco_session.tcl flow/eco.tcl flow/eco_round2.tcl flow/eco_check.tcl \
+	sdc/func.sdc sdc/shift.sdc
 FINISH_INPUTS = flow/common.tcl flow/backend.tcl flow/finish.tcl sdc/func.sdc
 VIEWS_INPUTS = flow/views.tcl sdc/func.sdc scripts/handoff_abstract_obstructions.py scripts/handoff_liberty_views.py
 
@@ -46,11 +47,29 @@ $(ROUTE_STAMP): $(CTS_STAMP)
 	touch $@
 
 # last repairs on the extracted routed database
+# Each round is followed by its timing in both modes at both corners, one session each, as sign-off reads it.
+define eco_checks
+	jobs=""; \
+	for mode in func shift; do for corner in slow fast; do \
+		ECO_CHECK_BASE=build/eco/$(1) ECO_CHECK_MODE=$$mode ECO_CHECK_CORNER=$$corner \
+			openroad -exit -no_init -threads 2 flow/eco_check.tcl > build/logs/eco_check_$(1)_$${mode}_$$corner.log 2>&1 & \
+		jobs="$$jobs $$!"; \
+	done; done; \
+	status=0; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h '^eco check' build/logs/eco_check_$(1)_*.log; \
+	if [ $$status -ne 0 ]; then tail -n 5 build/logs/eco_check_$(1)_*.log; exit 1; fi
+endef
+
 $(ECO_STAMP): $(ROUTE_STAMP)
 	rm -rf build/eco
 	mkdir -p build/eco build/logs
 	$(OPENROAD) flow/eco.tcl > build/logs/eco.log 2>&1; \
 		status=$$?; grep '^eco' build/logs/eco.log; exit $$status
+	$(call eco_checks,round_1)
+	$(OPENROAD) flow/eco_round2.tcl > build/logs/eco_round2.log 2>&1; \
+		status=$$?; grep '^eco' build/logs/eco_round2.log; exit $$status
+	$(call eco_checks,mendoza_ace)
 	touch $@
 
 # fill, database, DEF, netlist, parasitics and GDS
