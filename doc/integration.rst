@@ -520,7 +520,8 @@ pin lies under an obstruction of its own layer. TopMetal2 is not used.
 Inside the macro the standard-cell rows stop 5 um short of every SRAM edge. A
 4 um placement blockage runs along the pin edge of each SRAM row, and soft
 blockages keep the passage between the upper SRAMs and the pocket between the
-lower ones free for buffers. None of these reaches the outline, so the chip
+lower ones free for buffers, apart from the running-sum registers of windows 2
+and 3, which are placed in the pocket. None of these reaches the outline, so the chip
 needs no halo of the block's own beyond its usual spacing to a hard macro.
 
 Reset and test

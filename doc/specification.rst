@@ -507,6 +507,12 @@ At 3:2 and 54% that needs at least 585,000 um2 of standard cells. Below that,
 the core keeps the smallest 3:2 outline that holds the rows, and utilization is
 listed as a miss.
 
+The running-sum registers of the lower row's two windows also drive the
+estimator bus, which leaves through the passage, and the placer would draw
+them north of the upper row, away from their adder. They are placed in the
+pocket between the lower SRAMs, under the passage, and the rest of each lower
+window, its adder included, is placed in the channel.
+
 The outline is frozen at RTL freeze from the first full pass, F1. Its routed
 standard cells, without filler or decap, took 834,276 um2, which is 1.27 times
 the synthesized cell area without ABC's buffers. The core area is therefore
