@@ -6,26 +6,31 @@ CTS_INPUTS = flow/common.tcl flow/backend.tcl flow/cts.tcl sdc/func.sdc
 ROUTE_INPUTS = flow/common.tcl flow/backend.tcl flow/route.tcl sdc/func.sdc
 ECO_INPUTS = flow/common.tcl flow/backend.tcl flow/eco_session.tcl flow/eco.tcl flow/eco_round2.tcl flow/eco_check.tcl \
 	sdc/func.sdc sdc/shift.sdc
+CLOSURE_INPUTS = flow/common.tcl flow/backend.tcl flow/eco_session.tcl flow/closure.tcl flow/mode_check.tcl \
+	sdc/func.sdc sdc/shift.sdc
 FINISH_INPUTS = flow/common.tcl flow/backend.tcl flow/finish.tcl sdc/func.sdc
 VIEWS_INPUTS = flow/views.tcl sdc/func.sdc scripts/handoff_abstract_obstructions.py scripts/handoff_liberty_views.py
 
 CTS_KEY := $(call chain_hash,$(PLACE_KEY) $(call content_hash,$(CTS_INPUTS)))
 ROUTE_KEY := $(call chain_hash,$(CTS_KEY) $(call content_hash,$(ROUTE_INPUTS)))
 ECO_KEY := $(call chain_hash,$(ROUTE_KEY) $(call content_hash,$(ECO_INPUTS)))
-FINISH_KEY := $(call chain_hash,$(ECO_KEY) $(call content_hash,$(FINISH_INPUTS)))
+CLOSURE_KEY := $(call chain_hash,$(ECO_KEY) $(call content_hash,$(CLOSURE_INPUTS)))
+FINISH_KEY := $(call chain_hash,$(CLOSURE_KEY) $(call content_hash,$(FINISH_INPUTS)))
 VIEWS_KEY := $(call chain_hash,$(FINISH_KEY) $(call content_hash,$(VIEWS_INPUTS)))
 
 CTS_STAMP = build/cts/.key-$(CTS_KEY)
 ROUTE_STAMP = build/route/.key-$(ROUTE_KEY)
 ECO_STAMP = build/eco/.key-$(ECO_KEY)
+CLOSURE_STAMP = build/closure/.key-$(CLOSURE_KEY)
 FINISH_STAMP = build/final/.key-$(FINISH_KEY)
 VIEWS_STAMP = build/views/.key-$(VIEWS_KEY)
 
-.PHONY: cts route eco finish views signoff-full clock-report scan-shift
+.PHONY: cts route eco closure finish views signoff-full clock-report scan-shift
 
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO_STAMP)
+closure: $(CLOSURE_STAMP)
 finish: $(FINISH_STAMP)
 views: $(VIEWS_STAMP)
 
@@ -72,8 +77,26 @@ $(ECO_STAMP): $(ROUTE_STAMP)
 	$(call eco_checks,mendoza_ace)
 	touch $@
 
+# last repairs with the constraints read on the extraction, and both modes at both corners after them
+$(CLOSURE_STAMP): $(ECO_STAMP)
+	rm -rf build/closure
+	mkdir -p build/closure build/logs
+	$(OPENROAD) flow/closure.tcl > build/logs/closure.log 2>&1; \
+		status=$$?; grep '^closure\|^eco' build/logs/closure.log; exit $$status
+	jobs=""; \
+	for mode in func shift; do for corner in slow fast; do \
+		CHECK_BASE=build/closure/mendoza_ace CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+			openroad -exit -no_init -threads 2 flow/mode_check.tcl > build/logs/closure_check_$${mode}_$$corner.log 2>&1 & \
+		jobs="$$jobs $$!"; \
+	done; done; \
+	status=0; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h '^check' build/logs/closure_check_*.log; \
+	if [ $$status -ne 0 ]; then tail -n 5 build/logs/closure_check_*.log; exit 1; fi
+	touch $@
+
 # fill, database, DEF, netlist, parasitics and GDS
-$(FINISH_STAMP): $(ECO_STAMP)
+$(FINISH_STAMP): $(CLOSURE_STAMP)
 	rm -rf build/final
 	mkdir -p build/final build/logs
 	$(OPENROAD) flow/finish.tcl > build/logs/finish.log 2>&1; \

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 set ::clock_tree_built 1
-read_stage build/eco/mendoza_ace.odb
+read_stage build/closure/mendoza_ace.odb
 
 set block [ord::get_db_block]
 set final build/final

@@ -46,6 +46,7 @@ if {$step eq "extract"} {
 }
 
 # worst slack of one mode at one corner, on the parasitics as extracted or on the grounded copy's
+# The parasitics are read before the constraints, whose port delays count from the mean clock arrival on them.
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set parasitics $::env(PARASITICS)
@@ -60,9 +61,9 @@ foreach library [dict get $libraries $corner] {
     read_liberty $library
 }
 read_db $database
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc sdc/$mode.sdc
-read_spef $spef
 foreach side {max min} check {setup hold} {
     set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
