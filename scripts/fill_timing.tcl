@@ -82,7 +82,9 @@ if {[info exists ::env(CRITICAL_SLACK)]} {
         -endpoint_path_count 1]
     foreach path $paths {
         foreach point [get_property $path points] {
+            # A port's net is also the net of the cell pin beside it, and get_nets fails on a port's pin.
             set pin [get_property $point pin]
+            if {[llength [get_ports -quiet [get_full_name $pin]]] > 0} continue
             foreach net [get_nets -quiet -of_objects $pin] {
                 dict set nets [get_full_name $net] 1
             }
