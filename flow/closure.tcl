@@ -55,6 +55,81 @@ foreach inst [$block getInsts] {
 }
 puts "closure: $upsized drivers of slow SRAM inputs upsized"
 
+# scan chain ends
+# The sign-off holds every register on a port path to 0.5 ns of the mean register arrival of clk, both as its own
+# SDC procedures measure them, and the first and last register of each chain are on the scan ports' paths. Those
+# on an SRAM's capture branch sit behind the delay buffers that the tree builder put ahead of the SRAM's clock
+# gate, and u_window_1.read_word[49] was 0.502 ns after the mean in run F14. For each such register more than
+# 0.45 ns after the mean, the delay buffer on its clock path nearest to it is taken out, and the hold repair
+# below mends the scan paths that this makes faster.
+proc through_buffers {iterm direction} {
+    set registers {}
+    set front [list $iterm]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach pin $front {
+            set inst [$pin getInst]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend registers $inst
+            } elseif {$direction eq "back" && [$inst findITerm A] ne "NULL"} {
+                set driver [[[$inst findITerm A] getNet] getFirstOutput]
+                if {$driver ne "NULL"} {
+                    lappend next $driver
+                }
+            } elseif {$direction eq "forward" && [$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL"} {
+                foreach load [[[$inst findITerm X] getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend next $load
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $registers
+}
+set mean [mean_clock_arrival clk slow]
+set removed {}
+foreach port [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[} [$port getName]] || [$port getNet] eq "NULL"} continue
+    if {[$port getIoType] eq "OUTPUT"} {
+        set registers [through_buffers [[$port getNet] getFirstOutput] back]
+    } else {
+        set registers {}
+        foreach load [[$port getNet] getITerms] {
+            lappend registers {*}[through_buffers $load forward]
+        }
+    }
+    foreach register $registers {
+        set clock [get_pins "[$register getName]/CLK"]
+        set arrival [::clock_arrival::at_vertex [lindex [$clock vertices] 0] rise 1]
+        if {![dict exists $arrival clk slow]} continue
+        set late [expr {[sta::time_sta_ui [dict get $arrival clk slow]] - $mean}]
+        if {$late <= 0.45} continue
+        set net [[$register findITerm CLK] getNet]
+        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+            set driver [[$net getFirstOutput] getInst]
+            if {[string match delaybuf_* [$driver getName]]} {
+                lappend removed [$driver getName]
+                puts [format "closure: %s %.3f ns after the mean, %s taken out" [$register getName] $late [$driver getName]]
+                break
+            }
+            set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm CLK]}]
+            set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        }
+    }
+}
+set removed [lsort -unique $removed]
+if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+    foreach name $removed {
+        if {[$block findInst $name] ne "NULL"} {
+            error "closure: $name is still in the design"
+        }
+    }
+}
+puts "closure: [llength $removed] clock delay buffers ahead of late chain ends taken out"
+
 # setup, then hold with scan_en free, as in the ECO stage's first round
 repair_setup 0.02 {}
 unset_case_analysis [get_ports scan_en]
