@@ -12,48 +12,6 @@ read_sdc sdc/func.sdc
 report_figures "closure start"
 take_snapshot
 set diode_nets {}
-global_route -start_incremental
-
-# Delay cells on an output's setup path under the margin become buffers. The hold repair below puts back
-# what each output really needs.
-set delay_cells 0
-foreach end [find_timing_paths -path_delay max -corner slow -slack_max 0.02 -group_path_count 200 -endpoint_path_count 1] {
-    if {[get_property [get_property $end endpoint] direction] ne "output"} continue
-    foreach point [get_property $end points] {
-        set iterm [sta::sta_to_db_pin [get_property $point pin]]
-        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
-            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
-            incr delay_cells
-        }
-    }
-}
-puts "closure: $delay_cells delay cells on output setup paths swapped for buffers"
-
-# An SRAM input whose edge is slower than 0.5 ns at the slow corner gets the strongest drive of its driver's
-# kind. The slow-corner limit at these pins is 0.595 ns, and a buffer that placement left north of the upper
-# row drove A_DIN[15] of window 3 through the passage with a 1.0 ns edge in run F13.
-set upsized 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {$pin eq "" || [get_property $pin slew_max] <= 0.5} continue
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^(sg13g2_\w+?)_(\d+)$} [[[$driver getInst] getMaster] getName] -> family]} continue
-        foreach drive {16 8 4} {
-            set master [[ord::get_db] findMaster ${family}_$drive]
-            if {$master ne "NULL"} break
-        }
-        if {$master ne "NULL" && $master ne [[$driver getInst] getMaster]} {
-            [$driver getInst] swapMaster $master
-            incr upsized
-        }
-    }
-}
-puts "closure: $upsized drivers of slow SRAM inputs upsized"
 
 # scan chain ends
 # The sign-off holds every register on a port path to 0.5 ns of the mean register arrival of clk, both as its own
@@ -61,7 +19,8 @@ puts "closure: $upsized drivers of slow SRAM inputs upsized"
 # on an SRAM's capture branch sit behind the delay buffers that the tree builder put ahead of the SRAM's clock
 # gate, and u_window_1.read_word[49] was 0.502 ns after the mean in run F14. For each such register more than
 # 0.45 ns after the mean, the delay buffer on its clock path nearest to it is taken out, and the hold repair
-# below mends the scan paths that this makes faster.
+# below mends the scan paths that this makes faster. The buffers go before the incremental global route starts,
+# since its record of the old nets stops remove_buffers there (GRT-0703).
 proc through_buffers {iterm direction} {
     set registers {}
     set front [list $iterm]
@@ -121,6 +80,14 @@ foreach port [$block getBTerms] {
 }
 set removed [lsort -unique $removed]
 if {[llength $removed] > 0} {
+    foreach name $removed {
+        foreach pin {A X} {
+            set wire [[[[$block findInst $name] findITerm $pin] getNet] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
     remove_buffers {*}$removed
     foreach name $removed {
         if {[$block findInst $name] ne "NULL"} {
@@ -129,6 +96,50 @@ if {[llength $removed] > 0} {
     }
 }
 puts "closure: [llength $removed] clock delay buffers ahead of late chain ends taken out"
+
+global_route -start_incremental
+
+
+# Delay cells on an output's setup path under the margin become buffers. The hold repair below puts back
+# what each output really needs.
+set delay_cells 0
+foreach end [find_timing_paths -path_delay max -corner slow -slack_max 0.02 -group_path_count 200 -endpoint_path_count 1] {
+    if {[get_property [get_property $end endpoint] direction] ne "output"} continue
+    foreach point [get_property $end points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
+            incr delay_cells
+        }
+    }
+}
+puts "closure: $delay_cells delay cells on output setup paths swapped for buffers"
+
+# An SRAM input whose edge is slower than 0.5 ns at the slow corner gets the strongest drive of its driver's
+# kind. The slow-corner limit at these pins is 0.595 ns, and a buffer that placement left north of the upper
+# row drove A_DIN[15] of window 3 through the passage with a 1.0 ns edge in run F13.
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "" || [get_property $pin slew_max] <= 0.5} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(sg13g2_\w+?)_(\d+)$} [[[$driver getInst] getMaster] getName] -> family]} continue
+        foreach drive {16 8 4} {
+            set master [[ord::get_db] findMaster ${family}_$drive]
+            if {$master ne "NULL"} break
+        }
+        if {$master ne "NULL" && $master ne [[$driver getInst] getMaster]} {
+            [$driver getInst] swapMaster $master
+            incr upsized
+        }
+    }
+}
+puts "closure: $upsized drivers of slow SRAM inputs upsized"
 
 # setup, then hold with scan_en free, as in the ECO stage's first round
 repair_setup 0.02 {}
