@@ -23,7 +23,7 @@ layers. TopMetal2 carries nothing of the macro's, so the chip's fill covers
 TopMetal2 over the outline, and the kit's TopMetal2 density rule is judged on
 the chip.
 
-The kit's density deck, in the release verdict of run F12 on the filled
+The kit's density deck, in the sign-off of run F14 on the filled
 database, gave these global densities over the die (drawing and filler
 datatypes), and no 800 um window outside the kit's limits on the layers that
 have window rules (Activ and Metal1 to Metal5):
@@ -38,35 +38,35 @@ have window rules (Activ and Metal1 to Metal5):
      - 36.06%
      - 35% to 55%
    * - GatPoly
-     - 22.90%
+     - 22.88%
      - at least 15%
    * - Metal1
-     - 39.26%
+     - 39.35%
      - 35% to 60%
    * - Metal2
-     - 35.48%
+     - 35.33%
      - 35% to 60%
    * - Metal3
-     - 37.98%
+     - 38.06%
      - 35% to 60%
    * - Metal4
-     - 45.35%
+     - 44.91%
      - 35% to 60%
    * - Metal5
-     - 47.08%
+     - 47.96%
      - 35% to 60%
    * - TopMetal1
-     - 30.93%
+     - 31.03%
      - 25% to 70%
    * - TopMetal2
      - 0%, the chip's
      - 25% to 70%
 
-Metal2 is 0.48 points above its minimum, so a later change that adds
+Metal2 is 0.33 points above its minimum, so a later change that adds
 Metal2 wiring or keeps more nets clear of fill must be measured again.
 
 The fill keeps the kit's filler rules, the extra rules' filler space
-included, and gave no marker of the main or the extra rules in run F12.
+included, and gave no marker of the main or the extra rules in run F14.
 
 Pins are grouped by edge so that each interface faces its partner:
 
@@ -85,7 +85,7 @@ Pins are grouped by edge so that each interface faces its partner:
 
 The pin order along each edge, with each pin's layer and position, is written
 by ``make pin-order`` for the channelizer owner (``build/final/pin_order.txt``).
-The listing of run F12 is ``runs/pin_order.txt``, the same as that of runs F6 and F7.
+The listing of run F14 is ``runs/pin_order.txt``, the same as that of runs F6, F7 and F12.
 
 Clocks and timing
 -----------------
@@ -158,16 +158,13 @@ ports are tied off inside the macro.
 Hand-off
 --------
 
-The figures of this section are from run F12, the release run of 1.4, whose
+The figures of this section are from run F14, the release run of 1.5, whose
 hand-off is written from the filled database by ``make fill-handoff``. Its
 GDS carries the fill, and its views and parasitics come from the filled
 database, whose extraction equals that of the unfilled one because the
-extractor does not read fill. The hand-off check passed on it
-(runs/f12_own_scripts.txt). The figures in the tables under Clocks and Port
-timing below, and in the port budgets after them, are those of run F8 on
-release 1.1's layout. They were not transcribed again from release 1.4's
-views, which carry that layout's own figures and which the hand-off check
-compares with the block's own timing.
+extractor does not read fill. The hand-off check failed on it (runs/f14_own_scripts.txt), on the output
+hold of ``fe_*`` given under Port timing below, and passed its other 56
+checks.
 
 The macro is handed over as one set of files, collected by ``make handoff``
 from the final database into ``build/handoff``. Every file is copied or
@@ -351,29 +348,29 @@ partner's registers by about that mean arrival.
      - Port skew (sign-off)
    * - ``clk``
      - slow
-     - 1.662, 2.354 ns
-     - 2.092 ns
-     - 0.171 ns
+     - 1.675, 2.871 ns
+     - 2.196 ns
+     - 0.502 ns, over the 0.5 ns limit
    * - ``clk``
      - fast
-     - 0.687, 0.998 ns
-     - 0.859 ns
-     - 0.071 ns
+     - 0.697, 1.189 ns
+     - 0.901 ns
+     - 0.232 ns
    * - ``hclk``
      - slow
-     - 0.906, 1.177 ns
-     - 1.114 ns
-     - 0.098 ns
+     - 0.859, 1.160 ns
+     - 1.079 ns
+     - 0.120 ns
    * - ``hclk``
      - fast
-     - 0.377, 0.482 ns
-     - 0.464 ns
-     - 0.036 ns
+     - 0.368, 0.482 ns
+     - 0.454 ns
+     - 0.035 ns
 
 The clock tree delays are those of a rising clock at the pin's link slew
-(0.248 ns on ``clk`` and 0.160 ns on ``hclk`` at the slow corner, 0.075 ns
-and 0.055 ns at the fast corner), which ``sg13g2_buf_4`` gives into the
-149 fF and 86 fF that the two clock pins present.
+(0.244 ns on ``clk`` and 0.165 ns on ``hclk`` at the slow corner, 0.074 ns
+and 0.057 ns at the fast corner), which ``sg13g2_buf_4`` gives into the
+146 fF and 95 fF that the two clock pins present.
 
 Port timing
 ~~~~~~~~~~~
@@ -395,28 +392,28 @@ requirement that it must stay that long after the edge.
      - Clock-to-output, earliest
    * - ``fe_*``
      - slow
-     - -0.590 ns at ``fe_sample[66]``
-     - 1.535 ns at ``fe_sample[8]``
-     - 3.979 ns at ``fe_estimate[24]``
-     - 2.779 ns at ``fe_estimate[50]``
+     - -0.643 ns at ``fe_sample[34]``
+     - 1.199 ns at ``fe_sample[72]``
+     - 4.361 ns at ``fe_estimate[44]``
+     - 2.810 ns at ``fe_estimate[2]``
    * - ``fe_*``
      - fast
-     - -0.261 ns at ``fe_sample[66]``
-     - 0.633 ns at ``fe_sample[8]``
-     - 1.479 ns at ``fe_estimate[24]``
-     - 1.092 ns at ``fe_estimate[50]``
+     - -0.284 ns at ``fe_sample[34]``
+     - 0.491 ns at ``fe_sample[72]``
+     - 1.674 ns at ``fe_estimate[44]``
+     - 1.108 ns at ``fe_estimate[2]``
    * - ``ahb_*``
      - slow
-     - 2.953 ns at ``ahb_hresetn`` (recovery)
-     - 0.664 ns at ``ahb_hwdata[5]``
-     - 8.401 ns at ``ahb_hrdata[12]``
-     - 1.997 ns at ``ahb_hrdata[28]``
+     - 1.457 ns at ``ahb_haddr[3]``
+     - 0.638 ns at ``ahb_haddr[9]``
+     - 7.388 ns at ``ahb_hrdata[4]``
+     - 1.886 ns at ``ahb_hrdata[31]``
    * - ``ahb_*``
      - fast
-     - 1.034 ns at ``ahb_hresetn`` (recovery)
-     - 0.303 ns at ``ahb_hwdata[2]``
-     - 2.821 ns at ``ahb_hrdata[12]``
-     - 0.781 ns at ``ahb_hrdata[28]``
+     - 0.436 ns at ``ahb_haddr[8]``
+     - 0.274 ns at ``ahb_hwdata[1]``
+     - 2.505 ns at ``ahb_hrdata[4]``
+     - 0.750 ns at ``ahb_hrdata[31]``
 
 The hand-off check holds every arc of every view to the block's own timing.
 It times the block in OpenSTA sessions of its own, one corner at a time, on
@@ -458,35 +455,34 @@ largest for a launch (output hold).
      - Output hold slack
    * - ``fe_*``
      - slow
-     - +0.872 ns at ``fe_sample[66]``
-     - +0.319 ns at ``fe_estimate[24]``
-     - +0.077 ns at ``fe_sample[8]``
-     - +0.376 ns at ``fe_estimate[50]``
+     - +0.660 ns at ``fe_sample[34]``
+     - +0.202 ns at ``fe_estimate[44]``
+     - not printed, since the check fails on the output
+     - -0.110 ns at ``fe_estimate[2]``, a miss
    * - ``fe_*``
      - fast
-     - +1.708 ns at ``fe_sample[66]``
-     - +1.654 ns at ``fe_estimate[24]``
-     - +0.004 ns at ``fe_sample[8]``
-     - +0.043 ns at ``fe_estimate[50]``
+     - +1.631 ns at ``fe_sample[34]``
+     - +1.559 ns at ``fe_estimate[44]``
+     - not printed, since the check fails on the output
+     - -0.131 ns at ``fe_estimate[2]``, a miss
    * - ``ahb_*``
      - slow
-     - +6.405 ns at ``ahb_hresetn``
-     - +3.041 ns at ``ahb_hrdata[12]``
-     - +0.192 ns at ``ahb_hwdata[5]``
-     - +0.770 ns at ``ahb_hrdata[28]``
+     - +6.672 ns at ``ahb_hresetn``
+     - +4.021 ns at ``ahb_hrdata[4]``
+     - +0.170 ns at ``ahb_haddr[9]``
+     - +0.644 ns at ``ahb_hresp``
    * - ``ahb_*``
      - fast
-     - +8.937 ns at ``ahb_hresetn``
-     - +8.009 ns at ``ahb_hrdata[12]``
-     - +0.024 ns at ``ahb_hwdata[2]``
-     - +0.248 ns at ``ahb_hrdata[28]``
+     - +9.036 ns at ``ahb_hresetn``
+     - +8.320 ns at ``ahb_hrdata[4]``
+     - +0.044 ns at ``ahb_hwdata[1]``
+     - +0.193 ns at ``ahb_hresp``
 
-Counted from the earliest register's early-derated clock tree delay instead,
-the output setup slack of ``fe_estimate[24]`` at the slow corner was
--0.027 ns on the release database, because the latest clock-to-output
-already carries the late derate on the launching register's clock path, so
-the OCV of the shared clock path is counted twice. The sign-off's own output
-setup slack of that port, from the mean register arrival, was +0.359 ns.
+The output hold of ``fe_*`` misses because the check takes the latest
+register of the whole ``clk`` tree (2.871 ns at the slow corner, the
+registers of window 3 in the channel) for every launch, where the sign-off's
+own output hold, counted from the mean register arrival, is met. The miss
+stands in the pending list.
 
 Supplies and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -498,8 +494,8 @@ stacks, and the SRAMs' Metal4 supply pins through horizontal Metal5 straps
 (2.0 um on a 36 um pitch) that lie over the SRAMs only. The chip joins the
 straps from TopMetal2, which the macro leaves free.
 
-The macro's own static drop from its TopMetal1 pins was 0.92 mV (0.077%) on ``VDD``
-and 0.63 mV (0.053%) on ``VSS`` at 67.09 mW of workload power, against its share of
+The macro's own static drop from its TopMetal1 pins was 0.90 mV (0.075%) on ``VDD``
+and 0.66 mV (0.055%) on ``VSS`` at 67.41 mW of workload power (run F14), against its share of
 0.5% (6 mV) given under Power above. These figures use the typical SRAM model and are estimates.
 
 Each timing view gives ``VDD`` and ``VSS`` as ``pg_pin`` groups of type
@@ -549,4 +545,4 @@ Not checked
 - The fill's effect on timing by the sign-off. Its extraction leaves the fill
   out, so the views and parasitics carry no fill capacitance. A bound with
   every fill shape tied to ground met timing in both modes at both corners
-  (runs/fill.rst).
+  in run F14 (worst setup +0.041 ns, worst hold +0.005 ns, runs/release_1_5.rst).

@@ -242,6 +242,46 @@ counts cells and SRAMs over the core.
      - TopMetal2 density only
      - 913,815
      - release_1_4.rst
+   * - F12E
+     - fcc58cd, ECO and finish stages on F12's routed database
+     - finished database
+     - -0.011
+     - -0.01
+     - +0.023 (shift, fast)
+     - 0
+     - 0 router violations
+     - 913,745
+     - release_1_5.rst
+   * - P8
+     - fcc58cd with the sums held in the channel, not landed
+     - placement, global route
+     - +0.02 placed, -8.60 routed
+     - 0.00, -81.35
+     - -0.59
+     - 0
+     - not run
+     - not recorded
+     - release_1_5.rst
+   * - F13
+     - fcc58cd, make signoff over copied synthesis to placement stages, in a clean checkout
+     - GDS, fill and sign-off
+     - -0.022 (output fe_estimate[9]), +0.084 inside
+     - -0.02
+     - +0.024 functional, +0.015 shift
+     - 0
+     - TopMetal2 density only
+     - 916,074
+     - release_1_5.rst
+   * - F14
+     - d1c0b98, make signoff over F13's stages up to the ECO stage, in a clean checkout
+     - GDS, closure stage, fill, sign-off and hand-off of release 1.5
+     - +0.078
+     - 0.00
+     - +0.024 (shift, fast); clk port skew 0.5015 against 0.5
+     - 0
+     - TopMetal2 density only
+     - 916,337
+     - release_1_5.rst
 
 From F1 on, the slack is from sign-off on extracted parasitics with
 propagated clocks, and the hold figure is the worst of every mode and corner.
@@ -250,11 +290,12 @@ Cell counts per LAGS value are in lags_choice.rst.
 signoff.csv holds the main figures that ``signoff run
 signoff/mendoza_ace.toml --record`` wrote, renewed on run F6, written again
 by runs F7 to F11 with the rows of ECO 1 and the filled database, and by run
-F12 for the filled database of release 1.4. final_loops.rpt
+F12 for the filled database of release 1.4 and by run F14 for that of
+release 1.5. final_loops.rpt
 (``make loop-report``, scripts/loop_report.tcl, here on the filled
 database), final_clocks.rpt (``make clock-report``), pin_order.txt
 (scripts/pin_order.tcl) and floorplan.png (``make floorplan-picture``) are
-generated from run F12's databases by the scripts named. layout.png and
-layout_corner.png (``make layout-picture``) are drawn from F12's filled GDS:
+generated from run F14's databases by the scripts named. layout.png and
+layout_corner.png (``make layout-picture``) are drawn from F14's filled GDS:
 the whole block's metal, and the north-east corner with its Activ, GatPoly
 and Metal1 fill.
