@@ -55,6 +55,129 @@ foreach inst [$block getInsts] {
 }
 puts "closure: $upsized drivers of slow SRAM inputs upsized"
 
+# scan chain ends
+# The sign-off holds every register on a port path to 0.5 ns of the mean register arrival of clk, both as its own
+# SDC procedures measure them, and the first and last register of each chain are on the scan ports' paths. Those
+# on an SRAM's capture branch sit behind the delay buffers that the tree builder put ahead of the SRAM's clock
+# gate, and u_window_1.read_word[49] was 0.502 ns after the mean in run F14. For each such register more than
+# 0.45 ns after the mean, the delay buffer on its clock path nearest to it becomes a plain buffer, and the hold
+# repair below mends the scan paths that this makes faster. The buffer is swapped, not removed, since a removal
+# inside the incremental global route stops with GRT-0703 and one before it leaves the merged net unrouted.
+proc through_buffers {iterm direction} {
+    set registers {}
+    set front [list $iterm]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach pin $front {
+            set inst [$pin getInst]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend registers $inst
+            } elseif {$direction eq "back" && [$inst findITerm A] ne "NULL"} {
+                set driver [[[$inst findITerm A] getNet] getFirstOutput]
+                if {$driver ne "NULL"} {
+                    lappend next $driver
+                }
+            } elseif {$direction eq "forward" && [$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL"} {
+                foreach load [[[$inst findITerm X] getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend next $load
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $registers
+}
+set mean [mean_clock_arrival clk slow]
+set swapped {}
+foreach port [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[} [$port getName]] || [$port getNet] eq "NULL"} continue
+    if {[$port getIoType] eq "OUTPUT"} {
+        set registers [through_buffers [[$port getNet] getFirstOutput] back]
+    } else {
+        set registers {}
+        foreach load [[$port getNet] getITerms] {
+            lappend registers {*}[through_buffers $load forward]
+        }
+    }
+    foreach register $registers {
+        set clock [get_pins "[$register getName]/CLK"]
+        set arrival [::clock_arrival::at_vertex [lindex [$clock vertices] 0] rise 1]
+        if {![dict exists $arrival clk slow]} continue
+        set late [expr {[sta::time_sta_ui [dict get $arrival clk slow]] - $mean}]
+        if {$late <= 0.45} continue
+        set net [[$register findITerm CLK] getNet]
+        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+            set driver [[$net getFirstOutput] getInst]
+            if {[string match delaybuf_* [$driver getName]]} {
+                lappend swapped [$driver getName]
+                puts [format "closure: %s %.3f ns after the mean, %s becomes sg13g2_buf_16" [$register getName] $late \
+                    [$driver getName]]
+                break
+            }
+            set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm CLK]}]
+            set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        }
+    }
+}
+set swapped [lsort -unique $swapped]
+foreach name $swapped {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+}
+puts "closure: [llength $swapped] clock delay buffers ahead of late chain ends swapped for buffers"
+
+# output hold against the latest register
+# The hand-off views carry no mean clock arrival, so the chip is taken to capture fe_estimate as late as the
+# latest register of the clk tree, which is window 3's memory branch (3.02 ns at the slow corner against a mean
+# of 2.20 ns on run F14's closure database). The earliest outputs then missed hold by up to 0.135 ns at the fast
+# corner where the sign-off, counting from the mean, gave +0.26 ns. The buffer that drives such an output
+# becomes a delay cell, the next longer one each pass, until it clears the latest register by the hold
+# uncertainty and 0.1 ns at both corners. These outputs have more than 1 ns of setup slack. The margin is wide
+# because the nets rerouted after the swap came out shorter than the extraction that this session reads, and
+# fe_estimate[39] cleared 0.03 ns here but missed by 0.049 ns at the fast corner on the routed result, in a
+# trial of this stage on run F14's ECO database.
+proc latest_clock_arrival {clock} {
+    sta::worst_slack_cmd max
+    set latest {}
+    foreach pin [sta::all_registers -clock_pins] {
+        dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+            lassign $key name corner
+            if {$name eq $clock && (![dict exists $latest $corner] || $time > [dict get $latest $corner])} {
+                dict set latest $corner $time
+            }
+        }
+    }
+    return [dict map {corner time} $latest { sta::time_sta_ui $time }]
+}
+proc output_hold_margin {port latest} {
+    set margin {}
+    foreach corner {slow fast} {
+        set points [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $port] 0] points]
+        set arrival [get_property [lindex $points end] arrival]
+        dict set margin $corner [expr {$arrival - [dict get $latest $corner] - 0.05}]
+        set driver [sta::sta_to_db_pin [get_property [lindex $points end-1] pin]]
+    }
+    return [list $margin [$driver getInst]]
+}
+set latest [latest_clock_arrival clk]
+set delayed 0
+foreach port [get_ports {fe_estimate[*] fe_estimate_valid}] {
+    foreach master {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 {}} {
+        lassign [output_hold_margin $port $latest] margin driver
+        if {min([dict get $margin slow], [dict get $margin fast]) >= 0.1} break
+        if {$master eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+            error "closure: [get_full_name $port] misses hold against the latest register by $margin ns"
+        }
+        $driver swapMaster [[ord::get_db] findMaster $master]
+        if {$master eq "sg13g2_dlygate4sd1_1"} {
+            incr delayed
+        }
+    }
+}
+puts [format "closure: latest clk register %.3f ns slow, %.3f ns fast, %d output drivers made delay cells" \
+    [dict get $latest slow] [dict get $latest fast] $delayed]
+
 # setup, then hold with scan_en free, as in the ECO stage's first round
 repair_setup 0.02 {}
 unset_case_analysis [get_ports scan_en]
