@@ -23,7 +23,7 @@ layers. TopMetal2 carries nothing of the macro's, so the chip's fill covers
 TopMetal2 over the outline, and the kit's TopMetal2 density rule is judged on
 the chip.
 
-The kit's density deck, in the sign-off of run F14 on the filled
+The kit's density deck, in the sign-off of run F16 on the filled
 database, gave these global densities over the die (drawing and filler
 datatypes), and no 800 um window outside the kit's limits on the layers that
 have window rules (Activ and Metal1 to Metal5):
@@ -35,7 +35,7 @@ have window rules (Activ and Metal1 to Metal5):
      - Density
      - Kit
    * - Activ
-     - 36.06%
+     - 36.05%
      - 35% to 55%
    * - GatPoly
      - 22.88%
@@ -47,16 +47,16 @@ have window rules (Activ and Metal1 to Metal5):
      - 35.33%
      - 35% to 60%
    * - Metal3
-     - 38.06%
+     - 38.01%
      - 35% to 60%
    * - Metal4
      - 44.91%
      - 35% to 60%
    * - Metal5
-     - 47.96%
+     - 48.04%
      - 35% to 60%
    * - TopMetal1
-     - 31.03%
+     - 31.04%
      - 25% to 70%
    * - TopMetal2
      - 0%, the chip's
@@ -66,7 +66,7 @@ Metal2 is 0.33 points above its minimum, so a later change that adds
 Metal2 wiring or keeps more nets clear of fill must be measured again.
 
 The fill keeps the kit's filler rules, the extra rules' filler space
-included, and gave no marker of the main or the extra rules in run F14.
+included, and gave no marker of the main or the extra rules in run F16.
 
 Pins are grouped by edge so that each interface faces its partner:
 
@@ -85,7 +85,7 @@ Pins are grouped by edge so that each interface faces its partner:
 
 The pin order along each edge, with each pin's layer and position, is written
 by ``make pin-order`` for the channelizer owner (``build/final/pin_order.txt``).
-The listing of run F14 is ``runs/pin_order.txt``, the same as that of runs F6, F7 and F12.
+The listing of run F16 is ``runs/pin_order.txt``, the same as that of runs F6, F7, F12 and F14.
 
 Clocks and timing
 -----------------
@@ -158,13 +158,12 @@ ports are tied off inside the macro.
 Hand-off
 --------
 
-The figures of this section are from run F14, the release run of 1.5, whose
-hand-off is written from the filled database by ``make fill-handoff``. Its
-GDS carries the fill, and its views and parasitics come from the filled
+The figures of this section are from runs F16 and F17 on the filled database
+of release 1.6, whose hand-off is written by ``make fill-handoff``. Its GDS
+carries the fill, and its views and parasitics come from the filled
 database, whose extraction equals that of the unfilled one because the
-extractor does not read fill. The hand-off check failed on it (runs/f14_own_scripts.txt), on the output
-hold of ``fe_*`` given under Port timing below, and passed its other 56
-checks.
+extractor does not read fill. The hand-off check passed all 58 checks on it
+(runs/f17_own_scripts.txt).
 
 The macro is handed over as one set of files, collected by ``make handoff``
 from the final database into ``build/handoff``. Every file is copied or
@@ -348,14 +347,14 @@ partner's registers by about that mean arrival.
      - Port skew (sign-off)
    * - ``clk``
      - slow
-     - 1.675, 2.871 ns
-     - 2.196 ns
-     - 0.502 ns, over the 0.5 ns limit
+     - 1.676, 2.872 ns
+     - 2.195 ns
+     - 0.444 ns
    * - ``clk``
      - fast
      - 0.697, 1.189 ns
-     - 0.901 ns
-     - 0.232 ns
+     - 0.900 ns
+     - 0.207 ns
    * - ``hclk``
      - slow
      - 0.859, 1.160 ns
@@ -368,9 +367,9 @@ partner's registers by about that mean arrival.
      - 0.035 ns
 
 The clock tree delays are those of a rising clock at the pin's link slew
-(0.244 ns on ``clk`` and 0.165 ns on ``hclk`` at the slow corner, 0.074 ns
+(0.246 ns on ``clk`` and 0.165 ns on ``hclk`` at the slow corner, 0.074 ns
 and 0.057 ns at the fast corner), which ``sg13g2_buf_4`` gives into the
-146 fF and 95 fF that the two clock pins present.
+147 fF and 95 fF that the two clock pins present.
 
 Port timing
 ~~~~~~~~~~~
@@ -392,28 +391,31 @@ requirement that it must stay that long after the edge.
      - Clock-to-output, earliest
    * - ``fe_*``
      - slow
-     - -0.643 ns at ``fe_sample[34]``
-     - 1.199 ns at ``fe_sample[72]``
+     - -0.645 ns at ``fe_sample[34]``
+     - 1.517 ns at ``fe_sample_valid``
      - 4.361 ns at ``fe_estimate[44]``
-     - 2.810 ns at ``fe_estimate[2]``
+     - 3.338 ns at ``fe_estimate[2]``
    * - ``fe_*``
      - fast
-     - -0.284 ns at ``fe_sample[34]``
-     - 0.491 ns at ``fe_sample[72]``
+     - -0.285 ns at ``fe_sample[34]``
+     - 0.638 ns at ``fe_sample_valid``
      - 1.674 ns at ``fe_estimate[44]``
-     - 1.108 ns at ``fe_estimate[2]``
+     - 1.331 ns at ``fe_estimate[2]``
    * - ``ahb_*``
      - slow
-     - 1.457 ns at ``ahb_haddr[3]``
+     - 1.522 ns at ``ahb_hresetn`` (falling edge)
      - 0.638 ns at ``ahb_haddr[9]``
      - 7.388 ns at ``ahb_hrdata[4]``
-     - 1.886 ns at ``ahb_hrdata[31]``
+     - 1.855 ns at ``ahb_hresp``
    * - ``ahb_*``
      - fast
-     - 0.436 ns at ``ahb_haddr[8]``
+     - 0.518 ns at ``ahb_hresetn`` (falling edge)
      - 0.274 ns at ``ahb_hwdata[1]``
      - 2.505 ns at ``ahb_hrdata[4]``
-     - 0.750 ns at ``ahb_hrdata[31]``
+     - 0.725 ns at ``ahb_hresp``
+
+The earliest clock-to-output of ``fe_*`` includes the delay cells that the
+closure stage puts on the earliest outputs, as described below.
 
 The hand-off check holds every arc of every view to the block's own timing.
 It times the block in OpenSTA sessions of its own, one corner at a time, on
@@ -455,16 +457,16 @@ largest for a launch (output hold).
      - Output hold slack
    * - ``fe_*``
      - slow
-     - +0.660 ns at ``fe_sample[34]``
-     - +0.202 ns at ``fe_estimate[44]``
-     - not printed, since the check fails on the output
-     - -0.110 ns at ``fe_estimate[2]``, a miss
+     - +0.661 ns at ``fe_sample[34]``
+     - +0.204 ns at ``fe_estimate[44]``
+     - +0.109 ns at ``fe_sample_valid``
+     - +0.416 ns at ``fe_estimate[2]``
    * - ``fe_*``
      - fast
      - +1.631 ns at ``fe_sample[34]``
      - +1.559 ns at ``fe_estimate[44]``
-     - not printed, since the check fails on the output
-     - -0.131 ns at ``fe_estimate[2]``, a miss
+     - +0.010 ns at ``fe_sample_valid``
+     - +0.091 ns at ``fe_estimate[2]``
    * - ``ahb_*``
      - slow
      - +6.672 ns at ``ahb_hresetn``
@@ -478,11 +480,14 @@ largest for a launch (output hold).
      - +0.044 ns at ``ahb_hwdata[1]``
      - +0.193 ns at ``ahb_hresp``
 
-The output hold of ``fe_*`` misses because the check takes the latest
-register of the whole ``clk`` tree (2.871 ns at the slow corner, the
-registers of window 3 in the channel) for every launch, where the sign-off's
-own output hold, counted from the mean register arrival, is met. The miss
-stands in the pending list.
+Output hold takes the latest register of the whole ``clk`` tree (2.872 ns
+at the slow corner, window 3's memory branch) for the chip's capture, which
+is 0.68 ns after the mean register arrival. The closure stage therefore puts
+a delay cell in place of the output buffer of each ``fe_*`` output that
+would clear that register by less than the hold uncertainty and 0.1 ns, 22
+outputs in release 1.6. The input hold of ``fe_sample_valid`` at the fast
+corner has the least margin of any figure here, because it counts from the
+earliest register of the tree.
 
 Supplies and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -495,7 +500,7 @@ stacks, and the SRAMs' Metal4 supply pins through horizontal Metal5 straps
 straps from TopMetal2, which the macro leaves free.
 
 The macro's own static drop from its TopMetal1 pins was 0.90 mV (0.075%) on ``VDD``
-and 0.66 mV (0.055%) on ``VSS`` at 67.41 mW of workload power (run F14), against its share of
+and 0.66 mV (0.055%) on ``VSS`` at 67.41 mW of workload power (run F16), against its share of
 0.5% (6 mV) given under Power above. These figures use the typical SRAM model and are estimates.
 
 Each timing view gives ``VDD`` and ``VSS`` as ``pg_pin`` groups of type
@@ -545,4 +550,4 @@ Not checked
 - The fill's effect on timing by the sign-off. Its extraction leaves the fill
   out, so the views and parasitics carry no fill capacitance. A bound with
   every fill shape tied to ground met timing in both modes at both corners
-  in run F14 (worst setup +0.041 ns, worst hold +0.005 ns, runs/release_1_5.rst).
+  in run F16 (worst setup +0.041 ns, worst hold +0.005 ns, runs/release_1_6.rst).

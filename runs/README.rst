@@ -282,6 +282,46 @@ counts cells and SRAMs over the core.
      - TopMetal2 density only
      - 916,337
      - release_1_5.rst
+   * - F15
+     - 51a08d8, make signoff over F14's stages up to the ECO stage, stopped
+     - closure stage (7 routing violations)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 7 shorts on the merged clock net
+     - not recorded
+     - release_1_5.rst
+   * - T16
+     - 19e366d with a 0.03 ns output margin, closure stage on F14's ECO database, not landed
+     - closure stage
+     - +0.078
+     - 0.00
+     - +0.013 (shift, fast)
+     - 0
+     - 0 router violations
+     - not recorded
+     - release_1_6.rst
+   * - F16
+     - 19e366d, make signoff over F14's stages up to the ECO stage, in a clean checkout
+     - GDS, closure stage, fill, sign-off and hand-off of release 1.6
+     - +0.077
+     - 0.00
+     - +0.023 (shift, fast); clk port skew 0.444
+     - 0
+     - TopMetal2 density only
+     - 916,417
+     - release_1_6.rst
+   * - F17
+     - d8a8018, make signoff over all of F16's stages, in a clean checkout
+     - sign-off and hand-off of release 1.6 again, on F16's database
+     - +0.077
+     - 0.00
+     - +0.023 (shift, fast)
+     - 0
+     - TopMetal2 density only
+     - 916,417
+     - release_1_6.rst
 
 From F1 on, the slack is from sign-off on extracted parasitics with
 propagated clocks, and the hold figure is the worst of every mode and corner.
@@ -290,12 +330,12 @@ Cell counts per LAGS value are in lags_choice.rst.
 signoff.csv holds the main figures that ``signoff run
 signoff/mendoza_ace.toml --record`` wrote, renewed on run F6, written again
 by runs F7 to F11 with the rows of ECO 1 and the filled database, and by run
-F12 for the filled database of release 1.4 and by run F14 for that of
-release 1.5. final_loops.rpt
+F12 for the filled database of release 1.4, by run F14 for that of
+release 1.5 and by run F17 for that of release 1.6. final_loops.rpt
 (``make loop-report``, scripts/loop_report.tcl, here on the filled
 database), final_clocks.rpt (``make clock-report``), pin_order.txt
 (scripts/pin_order.tcl) and floorplan.png (``make floorplan-picture``) are
-generated from run F14's databases by the scripts named. layout.png and
-layout_corner.png (``make layout-picture``) are drawn from F14's filled GDS:
+generated from run F16's databases by the scripts named. layout.png and
+layout_corner.png (``make layout-picture``) are drawn from F16's filled GDS:
 the whole block's metal, and the north-east corner with its Activ, GatPoly
 and Metal1 fill.

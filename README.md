@@ -7,7 +7,7 @@ four antennas against a reference, keeps the last 256 segments of each
 baseline in its own SRAM, and sends four 16-bit phase estimates to the
 combiner. It is one flat hard macro in IHP SG13G2 with four 256x64 SRAMs.
 
-![Floorplan of run F14: SRAMs, the standard cells of each unit and the pins](runs/floorplan.png)
+![Floorplan of run F16: SRAMs, the standard cells of each unit and the pins](runs/floorplan.png)
 
 The picture is drawn from the final database by `make floorplan-picture`
 (scripts/floorplan_picture.tcl and .py). The routed layout is in
@@ -16,9 +16,9 @@ its fill.
 
 ## Targets and results
 
-Figures are from run F14, `make signoff` with `--record` on commit d1c0b98
-(runs/release_1_5.rst). The database is the filled one, which is release
-1.5. Slack is from sign-off on extracted parasitics
+Figures are from run F17, `make signoff` with `--record` on commit d8a8018
+(runs/release_1_6.rst), on the filled database that run F16 built at commit
+19e366d, which is release 1.6. Slack is from sign-off on extracted parasitics
 with propagated clocks and 5% OCV; the sign-off's extraction leaves the fill
 out, and the fill row gives the project's bound with the fill tied to ground.
 
@@ -26,14 +26,14 @@ out, and the fill row gives the project's bound with the fill tied to ground.
 |---|---|---|---|
 | Throughput | 140 Msample/s per antenna | 140.06 (sign-off bench) | met |
 | Estimate latency | at most 2^k cycles | 92 cycles at every k, 71.9% of 2^k at k = 7 | met |
-| `clk` setup at the slow corner | 7.14 ns, 0.21 ns uncertainty, 5% OCV | +0.078 ns worst, at window 3's running-sum update (sums[23]); +0.974 ns typical, +1.466 ns fast | met |
+| `clk` setup at the slow corner | 7.14 ns, 0.21 ns uncertainty, 5% OCV | +0.077 ns worst, at window 3's running-sum update (sums[23]); +0.972 ns typical, +1.465 ns fast | met |
 | `hclk` setup | 20 ns, 0.6 ns uncertainty | no path misses (the worst of both clocks is above) | met |
 | Hold, functional mode | 50 ps uncertainty, every corner | +0.031 ns worst, at the fast corner; removal +0.260 ns | met |
-| Hold and removal, shift mode | 50 ps uncertainty, every corner | +0.024 ns worst, at the fast corner | met |
+| Hold and removal, shift mode | 50 ps uncertainty, every corner | +0.023 ns worst (removal), at the fast corner | met |
 | Clock slew | 150 ps at the typical corner | 100.7 ps worst | met |
-| Port skew | 0.5 ns on `clk`, 0.6 ns on `hclk`, functional | 0.5015 ns on `clk` at the slow corner, at u_window_1.read_word[49], the first register of scan chain 13; 0.120 ns on `hclk` | missed by 1.5 ps, pending |
-| Cells | about 32,000 placed standard cells, an estimate | 51,297 logic cells synthesized at LAGS = 1, buffers and ties aside (sign-off); 61,051 placed standard cells, filler apart, of which 631 antenna diodes, 1,591 clock-tree buffers and 5,476 buffers (`make cell-count`) | estimate corrected at LAGS = 1 |
-| Outline | 3:2 at 54%, fixed at RTL freeze | die 1,858.56 x 1,239.00 um (2,302,756 um2), utilization 57.8% routed (cells 916,337 um2 and SRAMs 372,722 um2 over a core of 2,230,678 um2), 54.9% placed | frozen, see below |
+| Port skew | 0.5 ns on `clk`, 0.6 ns on `hclk`, functional | 0.444 ns on `clk` at the slow corner, at u_window_3.write_data[63]; 0.120 ns on `hclk` | met |
+| Cells | about 32,000 placed standard cells, an estimate | 51,297 logic cells synthesized at LAGS = 1, buffers and ties aside (sign-off); 61,056 placed standard cells, filler apart, of which 636 antenna diodes, 1,591 clock-tree buffers and 5,454 buffers (`make cell-count`) | estimate corrected at LAGS = 1 |
+| Outline | 3:2 at 54%, fixed at RTL freeze | die 1,858.56 x 1,239.00 um (2,302,756 um2), utilization 57.8% routed (cells 916,417 um2 and SRAMs 372,722 um2 over a core of 2,230,678 um2), 54.9% placed | frozen, see below |
 | Static IR drop | 3% per rail | 0.075% (0.90 mV) on VDD and 0.055% (0.66 mV) on VSS, fed from the TopMetal1 pins | met |
 | Power, workload | no target | 67.41 mW at the typical corner, without glitch power | measured |
 | Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | open |
@@ -42,8 +42,8 @@ out, and the fill row gives the project's bound with the fill tied to ground.
 | DRC | no marker | 0 markers of the kit's main and extra rules; the TopMetal2 density rule (the chip's layer) failed | met, but for TopMetal2 density, pending |
 | LVS | clean | clean | met |
 | Antennas | no marker | 0 in sign-off, 0 in the project's strict check | met |
-| Fill: density | the kit's density rules on every layer that the macro owns | Activ 36.06%, GatPoly 22.88%, Metal1 39.35%, Metal2 35.33%, Metal3 38.06%, Metal4 44.91%, Metal5 47.96%, TopMetal1 31.03%, and every 800 um window within limits (sign-off DRC with density on) | met; TopMetal2 0%, the chip's layer, pending |
-| Fill: timing | as above, with the fill's capacitance | setup +0.041 ns and hold +0.005 ns (shift, fast) worst with every fill shape tied to ground, where the extraction without fill gives +0.078 ns and +0.013 ns on the same paths (`make fill-timing`) | met |
+| Fill: density | the kit's density rules on every layer that the macro owns | Activ 36.05%, GatPoly 22.88%, Metal1 39.35%, Metal2 35.33%, Metal3 38.01%, Metal4 44.91%, Metal5 48.04%, TopMetal1 31.04%, and every 800 um window within limits (sign-off DRC with density on) | met; TopMetal2 0%, the chip's layer, pending |
+| Fill: timing | as above, with the fill's capacitance | setup +0.041 ns and hold +0.005 ns (shift, fast) worst with every fill shape tied to ground, where the extraction without fill gives +0.077 ns and +0.012 ns on the same paths (`make fill-timing`) | met |
 
 The specification's figure of about 32,000 cells was an estimate made before
 the first synthesis, which corrected it at LAGS = 1. The locked limit of
@@ -64,61 +64,58 @@ global placement's 62% target density.
 
 ## Status and release
 
-**Release 1.5, not signed off.** Release 1.5 is a new layout of release 1.4's
-RTL, which is unchanged (runs/release_1_5.rst). It carries the crossing
-mends of release 1.4, the `CONFIGURATION` register (interface revision 1.2)
-and fill on every layer that the macro owns. The placement holds the running
-sums of windows 2 and 3 in the pocket between the lower SRAMs, so that their
-update stays in the channel. The ECO stage's second round searches with the
-functional constraints alone, and a closure stage after it repairs once more
-with the constraints read on the extraction, as the sign-off reads them.
-After each round both modes are timed at both corners. Run F14 was one
-`make signoff SIGNOFF_FLAGS="-j 4 --record" RUN=F14` in a clean checkout of
-commit d1c0b98. Its build folder held copies of run F13's stages up to the
-ECO stage, built from the same content under the same keys, and make built
-the closure stage, the finished database, the fill, views, hand-off and
-every later step in the run.
+**Release 1.6, not signed off.** Release 1.6 is a new closure of release
+1.5's routed database, with the same RTL, placement, clock tree, routing and
+ECO stage (runs/release_1_6.rst). It carries the crossing mends of release
+1.4, the `CONFIGURATION` register (interface revision 1.2) and fill on every
+layer that the macro owns. The placement holds the running sums of windows 2
+and 3 in the pocket between the lower SRAMs, the ECO stage's second round
+searches with the functional constraints alone, and the closure stage
+repairs once more with the constraints read on the extraction, as the
+sign-off reads them. The closure stage now also swaps the tree's delay
+buffer ahead of a late scan chain end for a plain buffer, and gives the
+earliest `fe_*` outputs a delay cell, so that they clear the latest register
+of the `clk` tree by their hold uncertainty. Run F16 was one
+`make signoff SIGNOFF_FLAGS="-j 4 --record" RUN=F16` in a clean checkout of
+commit 19e366d over copies of run F14's stages up to the ECO stage, and built
+the closure stage, the finished database, the fill, views, hand-off and every
+later step. Run F17 was the same command at commit d8a8018, which changes
+only the pending list, over copies of all of F16's stages.
 
-| Configuration | Sign-off with `--record` (F14) |
+| Configuration | Sign-off with `--record` |
 |---|---|
-| `mendoza_ace` (filled database, release 1.5) | SIGNOFF FAIL, 26 passed: the clock check failed (port skew of `clk` 0.50151 ns against 0.5 at the slow corner); the mutant draw and the TopMetal2 density open; slack, electrical, LVS, IR, power, gate-level simulation, equivalence and the bench passed |
+| `mendoza_ace` (filled database, release 1.6), F16 | SIGNOFF FAIL, 26 passed: the clock check failed only on its pending row, which had nothing left to cover (port skew of `clk` 0.444 ns against 0.5); the mutant draw and the TopMetal2 density open |
+| `mendoza_ace` (filled database, release 1.6), F17 | SIGNOFF OPEN, 27 passed: only the mutant draw and the TopMetal2 density, both pending, are open; slack, clocks, electrical, LVS, IR, power, gate-level simulation, equivalence and the bench passed |
 
 What is signed off: nothing, because only SIGNOFF PASS signs off. Setup,
-hold, recovery and removal now pass in both modes at every corner, and every
-slew limit holds. The clock check misses by 1.5 ps: the registers on port
-paths include the first and last register of each scan chain, and chain 13
-starts on a capture register of window 1's SRAM, whose branch lies behind two
-of the tree's delay buffers. A closure-stage attempt to take one of them out
-left shorts on the merged clock net and was taken back (runs/release_1_5.rst).
-The project's hand-off check fails on the output hold of `fe_*`
-(-0.110 ns slow, -0.131 ns fast at `fe_estimate[2]`), which it counts
-against the latest register of the whole `clk` tree in the view; the
-sign-off's own output hold passes. The mutant draw stays at 25 of 30 where
-26 are needed, and the kit's TopMetal2 density is the chip's. Each open item
-stands in `signoff/pending` with its figure and cause.
+hold, recovery and removal pass in both modes at every corner, every slew
+limit holds, and the port skew of both clocks is within its limit. The
+mutant draw stays at 25 of 30 where 26 are needed, and the kit's TopMetal2
+density is the chip's. Each open item stands in `signoff/pending` with its
+figure and cause.
 
 The sign-off's extraction leaves the fill out, which stands in
-`signoff/pending` as a `tool:` row, tried again on run F13's database with
-the same result. `make fill-timing` stands in for it: with every fill shape
-tied to ground in a scratch copy, the worst setup is +0.041 ns and the
-worst hold +0.005 ns, so the bound is met.
+`signoff/pending` as a `tool:` row, tried again on run F16's database with
+the same result at all three corners. `make fill-timing` stands in for it:
+with every fill shape tied to ground in a scratch copy, the worst setup is
++0.041 ns and the worst hold +0.005 ns, so the bound is met.
 
-The hand-off of release 1.5 is written from the filled database by
-`make fill-handoff`, and its manifest names run F14 and commit d1c0b98. It
-has an early and a late timing view per corner with the block's OCV. Of the
-own scripts of F14 (runs/f14_own_scripts.txt) the hand-off check failed on
-the output hold above (56 of 58 checks passed), and its self-test, which
-needs exactly the nine spoils to fail, failed with it. Every other one
-passed: the four-state simulation, the floorplan and scan check (54.9%
-placed, 6,044 scan flip-flops in chains of 374 and 375 on `clk` and 424 on
-`hclk`), the strict antenna check (0 markers) and its self-test, the fill
-comparison and its self-test, the timing bound with grounded fill, the scan
-shift through all 16 chains, cell count (61,051) and the loop report (worst
-+0.414 ns). The pin order equals the committed file, and the loop report,
-clock table, floorplan picture and layout pictures in runs/ are F14's.
+The hand-off of release 1.6 is written from the filled database by
+`make fill-handoff`, and its manifest names run F17 and commit d8a8018. It
+has an early and a late timing view per corner with the block's OCV. Every
+own script of F17 passed (runs/f17_own_scripts.txt): the hand-off check (58
+of 58) and its self-test, which needs exactly the nine spoils to fail, the
+four-state simulation, the floorplan and scan check (54.9% placed, 6,044
+scan flip-flops in chains of 374 and 375 on `clk` and 424 on `hclk`), the
+strict antenna check (0 markers) and its self-test, the fill comparison and
+its self-test, the timing bound with grounded fill, the scan shift through
+all 16 chains, cell count (61,056) and the loop report (worst +0.414 ns).
+The pin order equals the committed file, and the loop report, clock table,
+floorplan picture and layout pictures in runs/ are F16's, from the same
+database.
 
 The release verdict (`signoff run ... --release`) was not run for release
-1.5. It would fail on the open items of the pending list, which the release
+1.6. It would fail on the open items of the pending list, which the release
 bars allow none of.
 
 ECO 1 of release 1.2 (`eco/`: make file, Tcl, patches and its sign-off
@@ -126,7 +123,8 @@ configuration) is no longer part of the build or CI, since the RTL carries
 its change. Its scripts run at commit e90ae44, as `make eco1-finish` and the
 targets beside it.
 
-Release 1.4 was the tree of commit e65cc74 (run F12, runs/release_1_4.rst),
+Release 1.5 was the tree of commit d1c0b98 (run F14, runs/release_1_5.rst),
+release 1.4 that of commit e65cc74 (run F12, runs/release_1_4.rst),
 release 1.3 that of commit 0fd549d (run F11, runs/fill.rst), release
 1.2 that of commit 0f1778c (run F9, runs/eco1.rst), release 1.1 that of
 commit ba00e73 (run F7, runs/release_1_1.rst) and release 1.0 that of commit
