@@ -526,9 +526,9 @@ so the passage between the upper SRAMs is about 270 um wide.
 Sample capture, fine delays and modulation removal fill the west third above
 the SRAMs, beside the ``fe_sample`` pins on the west edge. The correlators and
 averages fill the middle, one group per baseline, each with its own registered
-copy of the reference output. The estimator sits above the west end of the
-SRAM rows, beside the ``fe_estimate`` pins, and the register block under the
-north edge beside the ``ahb_*`` pins. The scan ports are on the east edge.
+copy of the reference output. The placer puts the estimator above the middle
+of the SRAM rows, over the passage, and the register block in the middle of
+the die. The scan ports are on the east edge.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal
 Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical

@@ -58,7 +58,7 @@ for a failing case, added cells: the per-baseline data-aided check (eight
 complex averages in place of five), the sender reset combiners, and the
 result sender's register for a set that waits behind the one in flight. The
 outline stayed as it was, so utilization rose from 54.2% (run F5, routed) to
-57.7% (routed). The floorplan check holds the frozen outline and lets the
+57.8% (run F16, routed). The floorplan check holds the frozen outline and lets the
 placed design rise to 59%, which leaves room for the tree and repair below
 global placement's 62% target density.
 
