@@ -178,6 +178,73 @@ foreach port [get_ports {fe_estimate[*] fe_estimate_valid}] {
 puts [format "closure: latest clk register %.3f ns slow, %.3f ns fast, %d output drivers made delay cells" \
     [dict get $latest slow] [dict get $latest fast] $delayed]
 
+# input hold against the earliest register
+# Nor do the views carry the mean clock arrival that the sign-off's input budgets count from, so the chip is
+# taken to launch fe_sample and fe_sample_valid as early as the earliest register of the clk tree. Counted so
+# on run F16's closure database, fe_sample_valid cleared hold by 0.014 ns at the fast corner beyond the hold
+# uncertainty (the hand-off check gave +0.010 ns on the filled database), through its input buffer and an and3
+# into u_sample_capture.sample_valid, while every fe_sample bit cleared it by 0.158 ns or more. The buffer that
+# an input drives becomes a delay cell, the next longer one each pass, until the input clears the earliest
+# register by 0.1 ns beyond the hold uncertainty at both corners, and the stage stops if that leaves less than
+# 0.5 ns of setup slack on the input (fe_sample_valid had 1.17 ns at the slow corner).
+proc earliest_clock_arrival {clock} {
+    sta::worst_slack_cmd min
+    set earliest {}
+    foreach pin [sta::all_registers -clock_pins] {
+        dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise min] {
+            lassign $key name corner
+            if {$name eq $clock && (![dict exists $earliest $corner] || $time < [dict get $earliest $corner])} {
+                dict set earliest $corner $time
+            }
+        }
+    }
+    return [dict map {corner time} $earliest { sta::time_sta_ui $time }]
+}
+# The hold slack counts the launch from the input delay's reference, which is the port point's arrival; the
+# earliest register takes its place.
+proc input_hold_margin {port earliest} {
+    set margin {}
+    set setup {}
+    foreach corner {slow fast} {
+        set end [lindex [find_timing_paths -path_delay min -corner $corner -from $port] 0]
+        set launch [get_property [lindex [get_property $end points] 0] arrival]
+        dict set margin $corner [expr {[dict get $earliest $corner] + [get_property $end slack] - $launch}]
+        set end [lindex [find_timing_paths -path_delay max -corner $corner -from $port] 0]
+        dict set setup $corner [get_property $end slack]
+    }
+    return [list $margin $setup]
+}
+set earliest [earliest_clock_arrival clk]
+set delayed_inputs 0
+foreach port [get_ports {fe_sample[*] fe_sample_valid}] {
+    set name [get_full_name $port]
+    set loads [[[$block findBTerm $name] getNet] getITerms]
+    if {[llength $loads] != 1} {
+        error "closure: $name drives [llength $loads] pins, not one input buffer"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    foreach master {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 {}} {
+        lassign [input_hold_margin $port $earliest] margin setup
+        if {min([dict get $setup slow], [dict get $setup fast]) < 0.5} {
+            error "closure: $name keeps [dict get $setup slow] ns of setup slack at the slow corner, under 0.5 ns"
+        }
+        if {min([dict get $margin slow], [dict get $margin fast]) >= 0.1} break
+        if {$master eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$buffer getMaster] getName]]} {
+            error "closure: $name misses hold against the earliest register by $margin ns"
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        if {$master eq "sg13g2_dlygate4sd1_1"} {
+            incr delayed_inputs
+        }
+    }
+    if {[[$buffer getMaster] getName] ne [dict get $::masters [$buffer getName]]} {
+        puts [format "closure: %s is now %s, hold %+.3f ns slow and %+.3f ns fast against the earliest register" \
+            $name [[$buffer getMaster] getName] [dict get $margin slow] [dict get $margin fast]]
+    }
+}
+puts [format "closure: earliest clk register %.3f ns slow, %.3f ns fast, %d input buffers made delay cells" \
+    [dict get $earliest slow] [dict get $earliest fast] $delayed_inputs]
+
 # setup, then hold with scan_en free, as in the ECO stage's first round
 repair_setup 0.02 {}
 unset_case_analysis [get_ports scan_en]
