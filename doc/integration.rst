@@ -155,6 +155,15 @@ The macro holds 16 scan chains, ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to
 ``scan_en`` and ``scan_mode`` high. The SRAMs are not in the chains. Their BIST
 ports are tied off inside the macro.
 
+Raising ``scan_mode`` while ``rst_n`` or ``ahb_hresetn`` is high can pulse the
+internal resets. The reset synchronizers' bypasses are built as an inverter and
+a NAND into an AND-OR gate (``sg13g2_a21oi_1`` or ``sg13g2_a21o_1``), and as
+``scan_mode`` rises the first term falls a gate ahead of the second rising, a
+static hazard of about one gate delay. This follows from the synthesized
+netlist's structure and was not simulated with delays. State on entry into
+``scan_mode`` is therefore not kept: scan shift loads every flip-flop, and a
+reset follows the return to functional operation.
+
 Hand-off
 --------
 

@@ -114,6 +114,19 @@ The pin order equals the committed file, and the loop report, clock table,
 floorplan picture and layout pictures in runs/ are F16's, from the same
 database.
 
+The bench does not run the block in `scan_mode`. A bench run of `rst_n`
+pulses in `scan_mode`, each shorter than half a `clk` period with no `clk`
+edge inside, was tried on release 1.6: it passed on the RTL and failed in the
+sign-off's gate-level simulation on both netlists, where the compute domain
+stayed in reset for as long as `scan_mode` was 1. In the Verilator model that
+the sign-off builds from the netlist, the term `rst_n` AND `scan_mode` of the
+reset bypass is computed only when the model starts, so it stays 0. The run
+was not added to the bench, and the two bypass arms (reset synchronizer and
+reset combiner) stay among the eight uncovered branches. Built into the
+sign-off's mutated RTL from run F17, the same run caught none of the five
+surviving mutants. The integration notes (Test) give the static hazard on the
+same bypass when `scan_mode` rises.
+
 The release verdict (`signoff run ... --release`) was not run for release
 1.6. It would fail on the open items of the pending list, which the release
 bars allow none of.
