@@ -137,18 +137,36 @@ puts "closure: [llength $swapped] clock delay buffers ahead of late chain ends s
 # because the nets rerouted after the swap came out shorter than the extraction that this session reads, and
 # fe_estimate[39] cleared 0.03 ns here but missed by 0.049 ns at the fast corner on the routed result, in a
 # trial of this stage on run F14's ECO database.
-proc latest_clock_arrival {clock} {
-    sta::worst_slack_cmd max
-    set latest {}
+# the latest (max) or earliest (min) rising clock arrival at a register of a clock, for each corner
+proc clock_arrival_bound {clock side} {
+    sta::worst_slack_cmd $side
+    set bound {}
     foreach pin [sta::all_registers -clock_pins] {
-        dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+        dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] {
             lassign $key name corner
-            if {$name eq $clock && (![dict exists $latest $corner] || $time > [dict get $latest $corner])} {
-                dict set latest $corner $time
+            if {$name ne $clock} continue
+            if {![dict exists $bound $corner] || ($side eq "max" ? $time > [dict get $bound $corner] \
+                    : $time < [dict get $bound $corner])} {
+                dict set bound $corner $time
             }
         }
     }
-    return [dict map {corner time} $latest { sta::time_sta_ui $time }]
+    return [dict map {corner time} $bound { sta::time_sta_ui $time }]
+}
+# The cell beside a port becomes the next longer delay cell until the margin that the command returns is 0.1 ns
+# at both corners. The margin and the number of swaps are returned.
+proc lengthen_until_clear {inst what margin_command} {
+    set swaps 0
+    foreach master {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 {}} {
+        set margin [{*}$margin_command]
+        if {min([dict get $margin slow], [dict get $margin fast]) >= 0.1} break
+        if {$master eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            error "closure: $what misses hold by $margin ns"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr swaps
+    }
+    return [list $margin $swaps]
 }
 proc output_hold_margin {port latest} {
     set margin {}
@@ -156,23 +174,18 @@ proc output_hold_margin {port latest} {
         set points [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $port] 0] points]
         set arrival [get_property [lindex $points end] arrival]
         dict set margin $corner [expr {$arrival - [dict get $latest $corner] - 0.05}]
-        set driver [sta::sta_to_db_pin [get_property [lindex $points end-1] pin]]
     }
-    return [list $margin [$driver getInst]]
+    return $margin
 }
-set latest [latest_clock_arrival clk]
+set latest [clock_arrival_bound clk max]
 set delayed 0
 foreach port [get_ports {fe_estimate[*] fe_estimate_valid}] {
-    foreach master {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 {}} {
-        lassign [output_hold_margin $port $latest] margin driver
-        if {min([dict get $margin slow], [dict get $margin fast]) >= 0.1} break
-        if {$master eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
-            error "closure: [get_full_name $port] misses hold against the latest register by $margin ns"
-        }
-        $driver swapMaster [[ord::get_db] findMaster $master]
-        if {$master eq "sg13g2_dlygate4sd1_1"} {
-            incr delayed
-        }
+    set name [get_full_name $port]
+    set driver [[[[$block findBTerm $name] getNet] getFirstOutput] getInst]
+    lassign [lengthen_until_clear $driver "$name against the latest register" [list output_hold_margin $port $latest]] \
+        margin swaps
+    if {$swaps > 0} {
+        incr delayed
     }
 }
 puts [format "closure: latest clk register %.3f ns slow, %.3f ns fast, %d output drivers made delay cells" \
@@ -187,19 +200,6 @@ puts [format "closure: latest clk register %.3f ns slow, %.3f ns fast, %d output
 # an input drives becomes a delay cell, the next longer one each pass, until the input clears the earliest
 # register by 0.1 ns beyond the hold uncertainty at both corners, and the stage stops if that leaves less than
 # 0.5 ns of setup slack on the input (fe_sample_valid had 1.17 ns at the slow corner).
-proc earliest_clock_arrival {clock} {
-    sta::worst_slack_cmd min
-    set earliest {}
-    foreach pin [sta::all_registers -clock_pins] {
-        dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise min] {
-            lassign $key name corner
-            if {$name eq $clock && (![dict exists $earliest $corner] || $time < [dict get $earliest $corner])} {
-                dict set earliest $corner $time
-            }
-        }
-    }
-    return [dict map {corner time} $earliest { sta::time_sta_ui $time }]
-}
 # The hold slack counts the launch from the input delay's reference, which is the port point's arrival; the
 # earliest register takes its place.
 proc input_hold_margin {port earliest} {
@@ -212,9 +212,12 @@ proc input_hold_margin {port earliest} {
         set end [lindex [find_timing_paths -path_delay max -corner $corner -from $port] 0]
         dict set setup $corner [get_property $end slack]
     }
-    return [list $margin $setup]
+    if {min([dict get $setup slow], [dict get $setup fast]) < 0.5} {
+        error "closure: [get_full_name $port] keeps $setup ns of setup slack, under 0.5 ns"
+    }
+    return $margin
 }
-set earliest [earliest_clock_arrival clk]
+set earliest [clock_arrival_bound clk min]
 set delayed_inputs 0
 foreach port [get_ports {fe_sample[*] fe_sample_valid}] {
     set name [get_full_name $port]
@@ -223,21 +226,10 @@ foreach port [get_ports {fe_sample[*] fe_sample_valid}] {
         error "closure: $name drives [llength $loads] pins, not one input buffer"
     }
     set buffer [[lindex $loads 0] getInst]
-    foreach master {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 {}} {
-        lassign [input_hold_margin $port $earliest] margin setup
-        if {min([dict get $setup slow], [dict get $setup fast]) < 0.5} {
-            error "closure: $name keeps [dict get $setup slow] ns of setup slack at the slow corner, under 0.5 ns"
-        }
-        if {min([dict get $margin slow], [dict get $margin fast]) >= 0.1} break
-        if {$master eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$buffer getMaster] getName]]} {
-            error "closure: $name misses hold against the earliest register by $margin ns"
-        }
-        $buffer swapMaster [[ord::get_db] findMaster $master]
-        if {$master eq "sg13g2_dlygate4sd1_1"} {
-            incr delayed_inputs
-        }
-    }
-    if {[[$buffer getMaster] getName] ne [dict get $::masters [$buffer getName]]} {
+    lassign [lengthen_until_clear $buffer "$name against the earliest register" \
+        [list input_hold_margin $port $earliest]] margin swaps
+    if {$swaps > 0} {
+        incr delayed_inputs
         puts [format "closure: %s is now %s, hold %+.3f ns slow and %+.3f ns fast against the earliest register" \
             $name [[$buffer getMaster] getName] [dict get $margin slow] [dict get $margin fast]]
     }
