@@ -23,7 +23,7 @@ layers. TopMetal2 carries nothing of the macro's, so the chip's fill covers
 TopMetal2 over the outline, and the kit's TopMetal2 density rule is judged on
 the chip.
 
-The kit's density deck, in the sign-off of run F16 on the filled
+The kit's density deck, in the sign-off of run F18 on the filled
 database, gave these global densities over the die (drawing and filler
 datatypes), and no 800 um window outside the kit's limits on the layers that
 have window rules (Activ and Metal1 to Metal5):
@@ -47,7 +47,7 @@ have window rules (Activ and Metal1 to Metal5):
      - 35.33%
      - 35% to 60%
    * - Metal3
-     - 38.01%
+     - 37.98%
      - 35% to 60%
    * - Metal4
      - 44.91%
@@ -66,7 +66,7 @@ Metal2 is 0.33 points above its minimum, so a later change that adds
 Metal2 wiring or keeps more nets clear of fill must be measured again.
 
 The fill keeps the kit's filler rules, the extra rules' filler space
-included, and gave no marker of the main or the extra rules in run F16.
+included, and gave no marker of the main or the extra rules in run F18.
 
 Pins are grouped by edge so that each interface faces its partner:
 
@@ -85,7 +85,7 @@ Pins are grouped by edge so that each interface faces its partner:
 
 The pin order along each edge, with each pin's layer and position, is written
 by ``make pin-order`` for the channelizer owner (``build/final/pin_order.txt``).
-The listing of run F16 is ``runs/pin_order.txt``, the same as that of runs F6, F7, F12 and F14.
+The listing of run F18 is ``runs/pin_order.txt``, the same as that of runs F6, F7, F12, F14 and F16.
 
 Clocks and timing
 -----------------
@@ -167,12 +167,12 @@ reset follows the return to functional operation.
 Hand-off
 --------
 
-The figures of this section are from runs F16 and F17 on the filled database
-of release 1.6, whose hand-off is written by ``make fill-handoff``. Its GDS
+The figures of this section are from run F18 on the filled database
+of release 1.7, whose hand-off is written by ``make fill-handoff``. Its GDS
 carries the fill, and its views and parasitics come from the filled
 database, whose extraction equals that of the unfilled one because the
 extractor does not read fill. The hand-off check passed all 58 checks on it
-(runs/f17_own_scripts.txt).
+(runs/f18_own_scripts.txt).
 
 The macro is handed over as one set of files, collected by ``make handoff``
 from the final database into ``build/handoff``. Every file is copied or
@@ -401,13 +401,13 @@ requirement that it must stay that long after the edge.
    * - ``fe_*``
      - slow
      - -0.645 ns at ``fe_sample[34]``
-     - 1.517 ns at ``fe_sample_valid``
+     - 1.201 ns at ``fe_sample[72]``
      - 4.361 ns at ``fe_estimate[44]``
      - 3.338 ns at ``fe_estimate[2]``
    * - ``fe_*``
      - fast
      - -0.285 ns at ``fe_sample[34]``
-     - 0.638 ns at ``fe_sample_valid``
+     - 0.520 ns at ``fe_sample_valid``
      - 1.674 ns at ``fe_estimate[44]``
      - 1.331 ns at ``fe_estimate[2]``
    * - ``ahb_*``
@@ -424,7 +424,8 @@ requirement that it must stay that long after the edge.
      - 0.725 ns at ``ahb_hresp``
 
 The earliest clock-to-output of ``fe_*`` includes the delay cells that the
-closure stage puts on the earliest outputs, as described below.
+closure stage puts on the earliest outputs, and the input hold of
+``fe_sample_valid`` the delay cell behind its pin, as described below.
 
 The hand-off check holds every arc of every view to the block's own timing.
 It times the block in OpenSTA sessions of its own, one corner at a time, on
@@ -468,13 +469,13 @@ largest for a launch (output hold).
      - slow
      - +0.661 ns at ``fe_sample[34]``
      - +0.204 ns at ``fe_estimate[44]``
-     - +0.109 ns at ``fe_sample_valid``
+     - +0.425 ns at ``fe_sample[72]``
      - +0.416 ns at ``fe_estimate[2]``
    * - ``fe_*``
      - fast
      - +1.631 ns at ``fe_sample[34]``
      - +1.559 ns at ``fe_estimate[44]``
-     - +0.010 ns at ``fe_sample_valid``
+     - +0.128 ns at ``fe_sample_valid``
      - +0.091 ns at ``fe_estimate[2]``
    * - ``ahb_*``
      - slow
@@ -494,9 +495,14 @@ at the slow corner, window 3's memory branch) for the chip's capture, which
 is 0.68 ns after the mean register arrival. The closure stage therefore puts
 a delay cell in place of the output buffer of each ``fe_*`` output that
 would clear that register by less than the hold uncertainty and 0.1 ns, 22
-outputs in release 1.6. The input hold of ``fe_sample_valid`` at the fast
-corner has the least margin of any figure here, because it counts from the
-earliest register of the tree.
+outputs in release 1.7. Input hold takes the earliest register (0.697 ns at
+the fast corner) for the chip's launch, and the closure stage likewise puts
+a delay cell (``sg13g2_dlygate4sd1_1``) in place of the input buffer of each
+``fe_*`` input that would clear it by less than 0.1 ns beyond the hold
+uncertainty. In release 1.7 that is ``fe_sample_valid`` alone, whose input
+hold at the fast corner rose from +0.010 ns in release 1.6 to +0.128 ns. The
+least margin of any figure here is now the input hold of ``ahb_hwdata[1]``
+at the fast corner, +0.044 ns.
 
 Supplies and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,7 +515,7 @@ stacks, and the SRAMs' Metal4 supply pins through horizontal Metal5 straps
 straps from TopMetal2, which the macro leaves free.
 
 The macro's own static drop from its TopMetal1 pins was 0.90 mV (0.075%) on ``VDD``
-and 0.66 mV (0.055%) on ``VSS`` at 67.41 mW of workload power (run F16), against its share of
+and 0.66 mV (0.055%) on ``VSS`` at 67.41 mW of workload power (run F18), against its share of
 0.5% (6 mV) given under Power above. These figures use the typical SRAM model and are estimates.
 
 Each timing view gives ``VDD`` and ``VSS`` as ``pg_pin`` groups of type
@@ -559,4 +565,4 @@ Not checked
 - The fill's effect on timing by the sign-off. Its extraction leaves the fill
   out, so the views and parasitics carry no fill capacitance. A bound with
   every fill shape tied to ground met timing in both modes at both corners
-  in run F16 (worst setup +0.041 ns, worst hold +0.005 ns, runs/release_1_6.rst).
+  in run F18 (worst setup +0.041 ns, worst hold +0.005 ns, runs/release_1_7.rst).

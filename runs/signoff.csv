@@ -10,8 +10,8 @@ mendoza_ace,exceptions,15
 mendoza_ace,hold_slack_ns,0.023404
 mendoza_ace,max_delays_ns,7.14
 mendoza_ace,period_ns,7.14
-mendoza_ace,power_mw,67.4098
-mendoza_ace,setup_slack_ns,0.077363
+mendoza_ace,power_mw,67.4096
+mendoza_ace,setup_slack_ns,0.077366
 mendoza_ace,synth_cells,100468
 mendoza_ace,timed_endpoints,37185
 mendoza_ace,wire_length_um,2.44613e+06
