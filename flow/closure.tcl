@@ -193,13 +193,15 @@ puts [format "closure: latest clk register %.3f ns slow, %.3f ns fast, %d output
 
 # input hold against the earliest register
 # Nor do the views carry the mean clock arrival that the sign-off's input budgets count from, so the chip is
-# taken to launch fe_sample and fe_sample_valid as early as the earliest register of the clk tree. Counted so
-# on run F16's closure database, fe_sample_valid cleared hold by 0.014 ns at the fast corner beyond the hold
-# uncertainty (the hand-off check gave +0.010 ns on the filled database), through its input buffer and an and3
-# into u_sample_capture.sample_valid, while every fe_sample bit cleared it by 0.158 ns or more. The buffer that
-# an input drives becomes a delay cell, the next longer one each pass, until the input clears the earliest
+# taken to launch each input as early as the earliest register of its clock's tree. Counted so on run F16's
+# closure database, fe_sample_valid cleared hold by 0.014 ns at the fast corner beyond the hold uncertainty (the
+# hand-off check gave +0.010 ns on the filled database), through its input buffer and an and3 into
+# u_sample_capture.sample_valid, while every fe_sample bit cleared it by 0.158 ns or more; on run F18's, 20
+# ahb_haddr and ahb_hwdata bits cleared the earliest hclk register by 0.044 to 0.1 ns. The buffer that such an
+# input drives becomes a delay cell, the next longer one each pass, until the input clears the earliest
 # register by 0.1 ns beyond the hold uncertainty at both corners, and the stage stops if that leaves less than
-# 0.5 ns of setup slack on the input (fe_sample_valid had 1.17 ns at the slow corner).
+# 0.5 ns of setup slack on the input (fe_sample_valid had 1.17 ns at the slow corner, the ahb_* inputs over
+# 6 ns). Inputs that no register reads have no path and are passed over.
 # The hold slack counts the launch from the input delay's reference, which is the port point's arrival; the
 # earliest register takes its place.
 proc input_hold_margin {port earliest} {
@@ -217,25 +219,30 @@ proc input_hold_margin {port earliest} {
     }
     return $margin
 }
-set earliest [clock_arrival_bound clk min]
-set delayed_inputs 0
-foreach port [get_ports {fe_sample[*] fe_sample_valid}] {
-    set name [get_full_name $port]
-    set loads [[[$block findBTerm $name] getNet] getITerms]
-    if {[llength $loads] != 1} {
-        error "closure: $name drives [llength $loads] pins, not one input buffer"
-    }
-    set buffer [[lindex $loads 0] getInst]
-    lassign [lengthen_until_clear $buffer "$name against the earliest register" \
-        [list input_hold_margin $port $earliest]] margin swaps
-    if {$swaps > 0} {
+foreach {clock inputs} {clk {fe_sample[*] fe_sample_valid} hclk {ahb_*}} {
+    set earliest [clock_arrival_bound $clock min]
+    set delayed_inputs 0
+    foreach port [get_ports $inputs] {
+        if {[get_property $port direction] ne "input" || ![llength [find_timing_paths -path_delay min -from $port]]} {
+            continue
+        }
+        set name [get_full_name $port]
+        set margin [input_hold_margin $port $earliest]
+        if {min([dict get $margin slow], [dict get $margin fast]) >= 0.1} continue
+        set loads [[[$block findBTerm $name] getNet] getITerms]
+        if {[llength $loads] != 1} {
+            error "closure: $name drives [llength $loads] pins, not one input buffer"
+        }
+        set buffer [[lindex $loads 0] getInst]
+        lassign [lengthen_until_clear $buffer "$name against the earliest register" \
+            [list input_hold_margin $port $earliest]] margin swaps
         incr delayed_inputs
         puts [format "closure: %s is now %s, hold %+.3f ns slow and %+.3f ns fast against the earliest register" \
             $name [[$buffer getMaster] getName] [dict get $margin slow] [dict get $margin fast]]
     }
+    puts [format "closure: earliest %s register %.3f ns slow, %.3f ns fast, %d input buffers made delay cells" \
+        $clock [dict get $earliest slow] [dict get $earliest fast] $delayed_inputs]
 }
-puts [format "closure: earliest clk register %.3f ns slow, %.3f ns fast, %d input buffers made delay cells" \
-    [dict get $earliest slow] [dict get $earliest fast] $delayed_inputs]
 
 # setup, then hold with scan_en free, as in the ECO stage's first round
 repair_setup 0.02 {}
