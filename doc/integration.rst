@@ -23,7 +23,7 @@ layers. TopMetal2 carries nothing of the macro's, so the chip's fill covers
 TopMetal2 over the outline, and the kit's TopMetal2 density rule is judged on
 the chip.
 
-The kit's density deck, in the sign-off of run F18 on the filled
+The kit's density deck, in the sign-off of run F19 on the filled
 database, gave these global densities over the die (drawing and filler
 datatypes), and no 800 um window outside the kit's limits on the layers that
 have window rules (Activ and Metal1 to Metal5):
@@ -44,13 +44,13 @@ have window rules (Activ and Metal1 to Metal5):
      - 39.35%
      - 35% to 60%
    * - Metal2
-     - 35.33%
+     - 35.32%
      - 35% to 60%
    * - Metal3
-     - 37.98%
+     - 37.97%
      - 35% to 60%
    * - Metal4
-     - 44.91%
+     - 44.92%
      - 35% to 60%
    * - Metal5
      - 48.04%
@@ -62,11 +62,11 @@ have window rules (Activ and Metal1 to Metal5):
      - 0%, the chip's
      - 25% to 70%
 
-Metal2 is 0.33 points above its minimum, so a later change that adds
+Metal2 is 0.32 points above its minimum, so a later change that adds
 Metal2 wiring or keeps more nets clear of fill must be measured again.
 
 The fill keeps the kit's filler rules, the extra rules' filler space
-included, and gave no marker of the main or the extra rules in run F18.
+included, and gave no marker of the main or the extra rules in run F19.
 
 Pins are grouped by edge so that each interface faces its partner:
 
@@ -85,7 +85,7 @@ Pins are grouped by edge so that each interface faces its partner:
 
 The pin order along each edge, with each pin's layer and position, is written
 by ``make pin-order`` for the channelizer owner (``build/final/pin_order.txt``).
-The listing of run F18 is ``runs/pin_order.txt``, the same as that of runs F6, F7, F12, F14 and F16.
+The listing of run F19 is ``runs/pin_order.txt``, the same as that of runs F6, F7, F12, F14, F16 and F18.
 
 Clocks and timing
 -----------------
@@ -167,12 +167,12 @@ reset follows the return to functional operation.
 Hand-off
 --------
 
-The figures of this section are from run F18 on the filled database
-of release 1.7, whose hand-off is written by ``make fill-handoff``. Its GDS
+The figures of this section are from run F19 on the filled database
+of release 1.8, whose hand-off is written by ``make fill-handoff``. Its GDS
 carries the fill, and its views and parasitics come from the filled
 database, whose extraction equals that of the unfilled one because the
 extractor does not read fill. The hand-off check passed all 58 checks on it
-(runs/f18_own_scripts.txt).
+(runs/f19_own_scripts.txt).
 
 The macro is handed over as one set of files, collected by ``make handoff``
 from the final database into ``build/handoff``. Every file is copied or
@@ -366,7 +366,7 @@ partner's registers by about that mean arrival.
      - 0.207 ns
    * - ``hclk``
      - slow
-     - 0.859, 1.160 ns
+     - 0.858, 1.160 ns
      - 1.079 ns
      - 0.120 ns
    * - ``hclk``
@@ -401,7 +401,7 @@ requirement that it must stay that long after the edge.
    * - ``fe_*``
      - slow
      - -0.645 ns at ``fe_sample[34]``
-     - 1.201 ns at ``fe_sample[72]``
+     - 1.202 ns at ``fe_sample[72]``
      - 4.361 ns at ``fe_estimate[44]``
      - 3.338 ns at ``fe_estimate[2]``
    * - ``fe_*``
@@ -412,20 +412,21 @@ requirement that it must stay that long after the edge.
      - 1.331 ns at ``fe_estimate[2]``
    * - ``ahb_*``
      - slow
-     - 1.522 ns at ``ahb_hresetn`` (falling edge)
-     - 0.638 ns at ``ahb_haddr[9]``
-     - 7.388 ns at ``ahb_hrdata[4]``
-     - 1.855 ns at ``ahb_hresp``
+     - 1.706 ns at ``ahb_haddr[9]``
+     - 0.443 ns at ``ahb_haddr[8]``
+     - 7.403 ns at ``ahb_hrdata[4]``
+     - 1.886 ns at ``ahb_hrdata[31]``
    * - ``ahb_*``
      - fast
-     - 0.518 ns at ``ahb_hresetn`` (falling edge)
-     - 0.274 ns at ``ahb_hwdata[1]``
-     - 2.505 ns at ``ahb_hrdata[4]``
-     - 0.725 ns at ``ahb_hresp``
+     - 0.540 ns at ``ahb_haddr[8]``
+     - 0.193 ns at ``ahb_haddr[4]``
+     - 2.508 ns at ``ahb_hrdata[4]``
+     - 0.737 ns at ``ahb_hresp``
 
 The earliest clock-to-output of ``fe_*`` includes the delay cells that the
-closure stage puts on the earliest outputs, and the input hold of
-``fe_sample_valid`` the delay cell behind its pin, as described below.
+closure stage puts on the earliest outputs, and the input figures the delay
+cells behind ``fe_sample_valid`` and 20 ``ahb_haddr`` and ``ahb_hwdata``
+pins, as described below.
 
 The hand-off check holds every arc of every view to the block's own timing.
 It times the block in OpenSTA sessions of its own, one corner at a time, on
@@ -480,29 +481,31 @@ largest for a launch (output hold).
    * - ``ahb_*``
      - slow
      - +6.672 ns at ``ahb_hresetn``
-     - +4.021 ns at ``ahb_hrdata[4]``
-     - +0.170 ns at ``ahb_haddr[9]``
-     - +0.644 ns at ``ahb_hresp``
+     - +4.007 ns at ``ahb_hrdata[4]``
+     - +0.366 ns at ``ahb_haddr[8]``
+     - +0.676 ns at ``ahb_hrdata[31]``
    * - ``ahb_*``
      - fast
      - +9.036 ns at ``ahb_hresetn``
-     - +8.320 ns at ``ahb_hrdata[4]``
-     - +0.044 ns at ``ahb_hwdata[1]``
-     - +0.193 ns at ``ahb_hresp``
+     - +8.317 ns at ``ahb_hrdata[4]``
+     - +0.126 ns at ``ahb_haddr[4]``
+     - +0.205 ns at ``ahb_hresp``
 
 Output hold takes the latest register of the whole ``clk`` tree (2.872 ns
 at the slow corner, window 3's memory branch) for the chip's capture, which
 is 0.68 ns after the mean register arrival. The closure stage therefore puts
 a delay cell in place of the output buffer of each ``fe_*`` output that
 would clear that register by less than the hold uncertainty and 0.1 ns, 22
-outputs in release 1.7. Input hold takes the earliest register (0.697 ns at
-the fast corner) for the chip's launch, and the closure stage likewise puts
-a delay cell (``sg13g2_dlygate4sd1_1``) in place of the input buffer of each
-``fe_*`` input that would clear it by less than 0.1 ns beyond the hold
-uncertainty. In release 1.7 that is ``fe_sample_valid`` alone, whose input
-hold at the fast corner rose from +0.010 ns in release 1.6 to +0.128 ns. The
-least margin of any figure here is now the input hold of ``ahb_hwdata[1]``
-at the fast corner, +0.044 ns.
+outputs in release 1.8. Input hold takes the earliest register of the
+input's clock (0.697 ns on ``clk`` and 0.368 ns on ``hclk`` at the fast
+corner) for the chip's launch, and the closure stage likewise puts a delay
+cell in place of the input buffer of each input that would clear it by less
+than 0.1 ns beyond the hold uncertainty: ``sg13g2_dlygate4sd1_1`` behind
+``fe_sample_valid`` and 17 ``ahb_hwdata`` bits, and
+``sg13g2_dlygate4sd2_1`` behind ``ahb_haddr[7]`` to ``[9]``. The input hold
+at the fast corner rose from +0.010 ns (``fe_*``) and +0.044 ns (``ahb_*``)
+in release 1.6 to +0.128 and +0.126 ns. The least margin of any figure here
+is now the output hold of ``fe_estimate[2]`` at the fast corner, +0.091 ns.
 
 Supplies and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -515,7 +518,7 @@ stacks, and the SRAMs' Metal4 supply pins through horizontal Metal5 straps
 straps from TopMetal2, which the macro leaves free.
 
 The macro's own static drop from its TopMetal1 pins was 0.90 mV (0.075%) on ``VDD``
-and 0.66 mV (0.055%) on ``VSS`` at 67.41 mW of workload power (run F18), against its share of
+and 0.66 mV (0.055%) on ``VSS`` at 67.41 mW of workload power (run F19), against its share of
 0.5% (6 mV) given under Power above. These figures use the typical SRAM model and are estimates.
 
 Each timing view gives ``VDD`` and ``VSS`` as ``pg_pin`` groups of type
@@ -565,4 +568,4 @@ Not checked
 - The fill's effect on timing by the sign-off. Its extraction leaves the fill
   out, so the views and parasitics carry no fill capacitance. A bound with
   every fill shape tied to ground met timing in both modes at both corners
-  in run F18 (worst setup +0.041 ns, worst hold +0.005 ns, runs/release_1_7.rst).
+  in run F19 (worst setup +0.041 ns, worst hold +0.005 ns, runs/release_1_8.rst).

@@ -332,6 +332,16 @@ counts cells and SRAMs over the core.
      - TopMetal2 density only
      - 916,417
      - release_1_7.rst
+   * - F19
+     - 5c17e48, make signoff over F18's stages up to the ECO stage, in a clean checkout
+     - GDS, closure stage with the ahb_* input delay cells, fill, sign-off and hand-off of release 1.8
+     - +0.077
+     - 0.00
+     - +0.023 (shift, fast); hand-off input hold of ahb_* +0.126 (fast)
+     - 0
+     - TopMetal2 density only
+     - 916,417
+     - release_1_8.rst
 
 From F1 on, the slack is from sign-off on extracted parasitics with
 propagated clocks, and the hold figure is the worst of every mode and corner.
@@ -341,12 +351,12 @@ signoff.csv holds the main figures that ``signoff run
 signoff/mendoza_ace.toml --record`` wrote, renewed on run F6, written again
 by runs F7 to F11 with the rows of ECO 1 and the filled database, and by run
 F12 for the filled database of release 1.4, by run F14 for that of
-release 1.5, by run F17 for that of release 1.6 and by run F18 for that of
-release 1.7. final_loops.rpt (``make loop-report``, scripts/loop_report.tcl,
+release 1.5, by run F17 for that of release 1.6, by run F18 for that of
+release 1.7 and by run F19 for that of release 1.8. final_loops.rpt (``make loop-report``, scripts/loop_report.tcl,
 here on the filled database), final_clocks.rpt (``make clock-report``),
 pin_order.txt (scripts/pin_order.tcl) and floorplan.png (``make
-floorplan-picture``) are generated from run F18's databases by the scripts
+floorplan-picture``) are generated from run F19's databases by the scripts
 named, and equal F16's. layout.png and layout_corner.png (``make
-layout-picture``) are drawn from F18's filled GDS:
+layout-picture``) are drawn from F19's filled GDS:
 the whole block's metal, and the north-east corner with its Activ, GatPoly
 and Metal1 fill.

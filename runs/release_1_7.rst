@@ -162,9 +162,6 @@ Tried and not kept
   in the model's start-up code, so it stays 0. Built into the sign-off's
   mutated RTL from run F17, the run caught none of the five survivors of the
   full draw. It was not added.
-- A sixth comparison of parasitics was not needed: the fifth, with signoff
-  1.6d on F16's filled and unfilled databases, gave equal parasitics again,
-  date apart, at all three corners.
 
 Not done or not checked
 -----------------------

@@ -7,14 +7,14 @@ mendoza_ace,core_area_um2,2.23068e+06
 mendoza_ace,die_area_um2,2.30276e+06
 mendoza_ace,excepted_endpoints,728
 mendoza_ace,exceptions,15
-mendoza_ace,hold_slack_ns,0.023404
+mendoza_ace,hold_slack_ns,0.023366
 mendoza_ace,max_delays_ns,7.14
 mendoza_ace,period_ns,7.14
-mendoza_ace,power_mw,67.4096
+mendoza_ace,power_mw,67.4079
 mendoza_ace,setup_slack_ns,0.077366
 mendoza_ace,synth_cells,100468
 mendoza_ace,timed_endpoints,37185
-mendoza_ace,wire_length_um,2.44613e+06
+mendoza_ace,wire_length_um,2.44621e+06
 mendoza_ace_eco1,bench_cycles,5526
 mendoza_ace_eco1,bench_estimate_latency_pct,71.88
 mendoza_ace_eco1,bench_throughput_msps,140.056

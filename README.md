@@ -7,7 +7,7 @@ four antennas against a reference, keeps the last 256 segments of each
 baseline in its own SRAM, and sends four 16-bit phase estimates to the
 combiner. It is one flat hard macro in IHP SG13G2 with four 256x64 SRAMs.
 
-![Floorplan of run F18: SRAMs, the standard cells of each unit and the pins](runs/floorplan.png)
+![Floorplan of run F19: SRAMs, the standard cells of each unit and the pins](runs/floorplan.png)
 
 The picture is drawn from the final database by `make floorplan-picture`
 (scripts/floorplan_picture.tcl and .py). The routed layout is in
@@ -16,8 +16,8 @@ its fill.
 
 ## Targets and results
 
-Figures are from run F18, `make signoff` with `--record` on commit cca56b9
-(runs/release_1_7.rst), which built the filled database of release 1.7. Slack is from sign-off on extracted parasitics
+Figures are from run F19, `make signoff` with `--record` on commit 5c17e48
+(runs/release_1_8.rst), which built the filled database of release 1.8. Slack is from sign-off on extracted parasitics
 with propagated clocks and 5% OCV; the sign-off's extraction leaves the fill
 out, and the fill row gives the project's bound with the fill tied to ground.
 
@@ -31,7 +31,7 @@ out, and the fill row gives the project's bound with the fill tied to ground.
 | Hold and removal, shift mode | 50 ps uncertainty, every corner | +0.023 ns worst (removal), at the fast corner | met |
 | Clock slew | 150 ps at the typical corner | 100.7 ps worst | met |
 | Port skew | 0.5 ns on `clk`, 0.6 ns on `hclk`, functional | 0.444 ns on `clk` at the slow corner, at u_window_3.write_data[63]; 0.120 ns on `hclk` | met |
-| Cells | about 32,000 placed standard cells, an estimate | 51,297 logic cells synthesized at LAGS = 1, buffers and ties aside (sign-off); 61,056 placed standard cells, filler apart, of which 636 antenna diodes, 1,591 clock-tree buffers and 5,453 buffers (`make cell-count`) | estimate corrected at LAGS = 1 |
+| Cells | about 32,000 placed standard cells, an estimate | 51,297 logic cells synthesized at LAGS = 1, buffers and ties aside (sign-off); 61,056 placed standard cells, filler apart, of which 636 antenna diodes, 1,591 clock-tree buffers and 5,433 buffers (`make cell-count`) | estimate corrected at LAGS = 1 |
 | Outline | 3:2 at 54%, fixed at RTL freeze | die 1,858.56 x 1,239.00 um (2,302,756 um2), utilization 57.8% routed (cells 916,417 um2 and SRAMs 372,722 um2 over a core of 2,230,678 um2), 54.9% placed | frozen, see below |
 | Static IR drop | 3% per rail | 0.075% (0.90 mV) on VDD and 0.055% (0.66 mV) on VSS, fed from the TopMetal1 pins | met |
 | Power, workload | no target | 67.41 mW at the typical corner, without glitch power | measured |
@@ -41,7 +41,7 @@ out, and the fill row gives the project's bound with the fill tied to ground.
 | DRC | no marker | 0 markers of the kit's main and extra rules; the TopMetal2 density rule (the chip's layer) failed | met, but for TopMetal2 density, pending |
 | LVS | clean | clean | met |
 | Antennas | no marker | 0 in sign-off, 0 in the project's strict check | met |
-| Fill: density | the kit's density rules on every layer that the macro owns | Activ 36.05%, GatPoly 22.88%, Metal1 39.35%, Metal2 35.33%, Metal3 37.98%, Metal4 44.91%, Metal5 48.04%, TopMetal1 31.04%, and every 800 um window within limits (sign-off DRC with density on) | met; TopMetal2 0%, the chip's layer, pending |
+| Fill: density | the kit's density rules on every layer that the macro owns | Activ 36.05%, GatPoly 22.88%, Metal1 39.35%, Metal2 35.32%, Metal3 37.97%, Metal4 44.92%, Metal5 48.04%, TopMetal1 31.04%, and every 800 um window within limits (sign-off DRC with density on) | met; TopMetal2 0%, the chip's layer, pending |
 | Fill: timing | as above, with the fill's capacitance | setup +0.041 ns and hold +0.005 ns (shift, fast) worst with every fill shape tied to ground, where the extraction without fill gives +0.077 ns and +0.012 ns on the same paths (`make fill-timing`) | met |
 
 The specification's figure of about 32,000 cells was an estimate made before
@@ -57,15 +57,15 @@ for a failing case, added cells: the per-baseline data-aided check (eight
 complex averages in place of five), the sender reset combiners, and the
 result sender's register for a set that waits behind the one in flight. The
 outline stayed as it was, so utilization rose from 54.2% (run F5, routed) to
-57.8% (run F18, routed). The floorplan check holds the frozen outline and lets the
+57.8% (run F19, routed). The floorplan check holds the frozen outline and lets the
 placed design rise to 59%, which leaves room for the tree and repair below
 global placement's 62% target density.
 
 ## Status and release
 
-**Release 1.7, not signed off.** Release 1.7 is a new closure of release
+**Release 1.8, not signed off.** Release 1.8 is a new closure of release
 1.5's routed database, with the same RTL, placement, clock tree, routing and
-ECO stage (runs/release_1_7.rst). It carries the crossing mends of release
+ECO stage (runs/release_1_8.rst). It carries the crossing mends of release
 1.4, the `CONFIGURATION` register (interface revision 1.2) and fill on every
 layer that the macro owns. The placement holds the running sums of windows 2
 and 3 in the pocket between the lower SRAMs, the ECO stage's second round
@@ -74,20 +74,22 @@ repairs once more with the constraints read on the extraction, as the
 sign-off reads them. The closure stage also swaps the tree's delay buffer
 ahead of a late scan chain end for a plain buffer, gives the earliest `fe_*`
 outputs a delay cell, so that they clear the latest register of the `clk`
-tree by their hold uncertainty, and, new in release 1.7, gives an `fe_*`
-input a delay cell where it would clear the earliest register by less than
-0.1 ns beyond the hold uncertainty, which made the buffer behind
-`fe_sample_valid` an `sg13g2_dlygate4sd1_1`. Run F18 was one
-`make signoff SIGNOFF_FLAGS="-j 4 --record" RUN=F18` in a clean checkout of
-commit cca56b9 over copies of run F16's stages up to the ECO stage, and built
-the closure stage, the finished database, the fill, views, hand-off and every
-later step.
+tree by their hold uncertainty, and gives an input a delay cell where it
+would clear the earliest register of its clock by less than 0.1 ns beyond
+the hold uncertainty: `fe_sample_valid` since release 1.7, and 20
+`ahb_haddr` and `ahb_hwdata` bits since release 1.8. Run F19 was one
+`make signoff SIGNOFF_FLAGS="-j 4 --record" RUN=F19` in a clean checkout of
+commit 5c17e48 over copies of run F18's stages up to the ECO stage, and
+built the closure stage, the finished database, the fill, views, hand-off
+and every later step. Run F18, the same command at commit cca56b9, built
+release 1.7.
 
 | Configuration | Sign-off with `--record` |
 |---|---|
 | `mendoza_ace` (filled database, release 1.6), F16 | SIGNOFF FAIL, 26 passed: the clock check failed only on its pending row, which had nothing left to cover (port skew of `clk` 0.444 ns against 0.5); the mutant draw and the TopMetal2 density open |
 | `mendoza_ace` (filled database, release 1.6), F17 | SIGNOFF OPEN, 27 passed: only the mutant draw and the TopMetal2 density, both pending, are open; slack, clocks, electrical, LVS, IR, power, gate-level simulation, equivalence and the bench passed |
 | `mendoza_ace` (filled database, release 1.7), F18 | SIGNOFF OPEN, 27 passed: only the mutant draw and the TopMetal2 density, both pending, are open; slack, clocks, electrical, LVS, IR, power, gate-level simulation, equivalence and the bench passed with F17's figures, setup +0.077366 ns against +0.077363; in the control draw mutant 103 survived where F17 set it aside, 18 of 20 caught in both |
+| `mendoza_ace` (filled database, release 1.8), F19 | SIGNOFF OPEN, 27 passed: only the mutant draw and the TopMetal2 density, both pending, are open; slack, clocks, electrical, LVS, IR, power, gate-level simulation, equivalence and the bench passed; worst removal +0.023366 ns, control draw as in F17 |
 
 What is signed off: nothing, because only SIGNOFF PASS signs off. Setup,
 hold, recovery and removal pass in both modes at every corner, every slew
@@ -101,22 +103,23 @@ The sign-off's extraction leaves the fill out, which stands in
 and unfilled databases with the same result at all three corners.
 `make fill-timing` stands in for it: with every fill shape tied to ground in
 a scratch copy, the worst setup is +0.041 ns and the worst hold +0.005 ns in
-run F18, so the bound is met.
+run F19, so the bound is met.
 
-The hand-off of release 1.7 is written from the filled database by
-`make fill-handoff`, and its manifest names run F18 and commit cca56b9. It
+The hand-off of release 1.8 is written from the filled database by
+`make fill-handoff`, and its manifest names run F19 and commit 5c17e48. It
 has an early and a late timing view per corner with the block's OCV. Every
-own script of F18 passed (runs/f18_own_scripts.txt): the hand-off check (58
+own script of F19 passed (runs/f19_own_scripts.txt): the hand-off check (58
 of 58) and its self-test, which needs exactly the nine spoils to fail, the
 four-state simulation, the floorplan and scan check (54.9% placed, 6,044
 scan flip-flops in chains of 374 and 375 on `clk` and 424 on `hclk`), the
 strict antenna check (0 markers) and its self-test, the fill comparison and
 its self-test, the timing bound with grounded fill, the scan shift through
 all 16 chains, cell count (61,056) and the loop report (worst +0.414 ns).
-The hand-off check's input hold of `fe_sample_valid` at the fast corner is
-+0.128 ns, where release 1.6 had +0.010 ns. The pin order equals the
-committed file, and the loop report, clock table, floorplan picture and
-layout pictures in runs/ are F18's, from the same database.
+The hand-off check's input hold at the fast corner is +0.128 ns on `fe_*`
+(`fe_sample_valid`) and +0.126 ns on `ahb_*` (`ahb_haddr[4]`), where
+release 1.6 had +0.010 and +0.044 ns. The pin order equals the committed
+file, and the loop report, clock table, floorplan picture and layout
+pictures in runs/ are F19's, from the same database.
 
 The bench does not run the block in `scan_mode`. A bench run of `rst_n`
 pulses in `scan_mode`, each shorter than half a `clk` period with no `clk`
@@ -132,7 +135,7 @@ surviving mutants. The integration notes (Test) give the static hazard on the
 same bypass when `scan_mode` rises.
 
 The release verdict (`signoff run ... --release`) was not run for release
-1.7. It would fail on the open items of the pending list, which the release
+1.8. It would fail on the open items of the pending list, which the release
 bars allow none of.
 
 ECO 1 of release 1.2 (`eco/`: make file, Tcl, patches and its sign-off
@@ -140,7 +143,8 @@ configuration) is no longer part of the build or CI, since the RTL carries
 its change. Its scripts run at commit e90ae44, as `make eco1-finish` and the
 targets beside it.
 
-Release 1.6 was the tree of commit 19e366d (runs F16 and F17,
+Release 1.7 was the tree of commit cca56b9 (run F18, runs/release_1_7.rst),
+release 1.6 that of commit 19e366d (runs F16 and F17,
 runs/release_1_6.rst), release 1.5 that of commit d1c0b98 (run F14,
 runs/release_1_5.rst),
 release 1.4 that of commit e65cc74 (run F12, runs/release_1_4.rst),
